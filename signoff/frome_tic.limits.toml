@@ -73,6 +73,11 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 # GOALS
+# the 4:1 outline over four partitions, fixed at RTL freeze (4430.4 x 1107.5 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4910000
+
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0

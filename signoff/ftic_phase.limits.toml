@@ -27,3 +27,9 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# GOALS
+# the outline that 52% starting utilization gives, fixed at RTL freeze (1012.8 x 967.7 um)
+[[goal]]
+figure = "die_area_um2"
+max = 981000
