@@ -273,13 +273,19 @@ module ftic_tb;
 
     int reset_offset;
 
+    task automatic check_reset_outputs();
+        if (out_valid !== 1'b0)
+            fail("out_valid did not fall at once with rst_n");
+        if (out_data !== '0)
+            fail($sformatf("out_data is %h just after rst_n fell, expected zero", out_data));
+    endtask
+
     // A late reset falls between the falling and the next rising clock edge.
     task automatic late_reset(input int offset);
         #(offset * period_ns / 16.0);
         rst_n = 0;
         #0.1;
-        if (out_valid !== 1'b0)
-            fail("out_valid did not fall at once with rst_n");
+        check_reset_outputs();
     endtask
 
     int stim_row;
@@ -322,6 +328,8 @@ module ftic_tb;
                 fail($sformatf("out_valid is %b, expected %b", out_valid, flags[FLAG_VALID]));
             if (flags[FLAG_EXACT] && out_data !== value)
                 fail($sformatf("out_data is %h, expected %h", out_data, value));
+            if (!flags[FLAG_VALID] && out_data !== value)
+                fail($sformatf("out_data is %h while out_valid is low, expected %h", out_data, value));
             if (flags[FLAG_WINDOW]) begin
                 check_window(flags, value, alternate[alternate_row], out_data);
                 alternate_row++;
@@ -364,8 +372,7 @@ module ftic_tb;
         end else if (rst_n && !stimulus_rst_n) begin
             rst_n <= 0;
             #1;
-            if (out_valid !== 1'b0)
-                fail("out_valid did not fall at once with rst_n");
+            check_reset_outputs();
         end else begin
             rst_n <= stimulus_rst_n;
         end
