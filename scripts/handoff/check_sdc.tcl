@@ -28,6 +28,13 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $level
 read_spef $::env(HANDOFF_SPEF)
 lappend notes "netlist: $::env(HANDOFF_NETLIST)" "parasitics: $::env(HANDOFF_SPEF)"
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if { ![regexp {Found (\d+) unannotated drivers} $annotation match unannotated] } {
+  error "unread annotation report: $annotation"
+}
+lappend notes "drivers without parasitics: $unannotated"
 
 # CONSTRAINTS
 if { $failures == {} } {

@@ -94,23 +94,36 @@ if { $paths == 0 } {
 lappend notes [format "report_checks: %d paths, worst setup %.3f ns, hold %.3f ns" $paths \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
-# The full netlist under the same SDC, through its ports, for comparison.
-# Ports held by case analysis read 0 for both and are left out.
+# The full netlist under the same SDC, port by port, for comparison. Ports
+# held by case analysis read 0 for both and are left out.
+source [file dirname [info script]]/slack.tcl
 set channel [open $::env(HANDOFF_RECORD)]
-set worst {}
+set netlist {}
 foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
-  if { [lindex $line 1] == 0 && [lindex $line 2] == 0 } {
+  dict set netlist [lindex $line 0] [lrange $line 1 end]
+}
+close $channel
+set worst {}
+foreach line [lrange [slack_record] 1 end] {
+  set name [lindex $line 0]
+  if { ![dict exists $netlist $name] || ([lindex $line 1] == 0 && [lindex $line 2] == 0) } {
     continue
   }
-  foreach slack [lrange $line 1 end] side {setup hold} {
-    if { [regexp {^-?[0-9.]+$} $slack] && (![dict exists $worst $side] || $slack < [dict get $worst $side]) } {
-      dict set worst $side $slack
+  foreach slack [lrange $line 1 end] reference [dict get $netlist $name] side {setup hold} {
+    if { ![regexp {^-?[0-9.]+$} $slack] || ![regexp {^-?[0-9.]+$} $reference] } {
+      continue
+    }
+    foreach key {view netlist} value [list $slack $reference] {
+      if { ![dict exists $worst $side $key] || $value < [lindex [dict get $worst $side $key] 0] } {
+        dict set worst $side $key [list $value $name]
+      }
     }
   }
 }
-close $channel
-lappend notes [format "netlist through its ports: worst setup %.3f ns, hold %.3f ns" \
-  [dict get $worst setup] [dict get $worst hold]]
+foreach side {setup hold} {
+  lappend notes [format "worst %s through a port: view %.3f ns at %s, netlist %.3f ns at %s" \
+    $side {*}[dict get $worst $side view] {*}[dict get $worst $side netlist]]
+}
 
 # VERDICT
 set channel [open $::env(HANDOFF_REPORT) w]
