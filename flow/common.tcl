@@ -424,6 +424,85 @@ proc trim_clock_skew {window buffer step passes {routed 0}} {
   return $added
 }
 
+# CLOCK GATE CLONES
+# A clock gate whose registers spread over the level is split into clones,
+# one for each compact group of at most max_sinks registers within max_span
+# um, placed at the group's centre. Groups never mix the regions that
+# region_of gives a sink. Each clone takes the same clock, enable and test
+# enable, so the registers see the same gated clock, from a gate beside them.
+proc split_sinks {sinks max_sinks max_span} {
+  set xs [lmap s $sinks {lindex $s 1}]
+  set ys [lmap s $sinks {lindex $s 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { [llength $sinks] == 1 || ([llength $sinks] <= $max_sinks && max($width, $height) <= $max_span) } {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  # Halves in multiples of max_sinks, so that groups come out full, or in
+  # two where a group is small enough but too wide.
+  set groups [expr {([llength $sorted] + $max_sinks - 1) / $max_sinks}]
+  set half [expr {$groups > 1 ? ($groups / 2) * $max_sinks : [llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+                 [split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+proc clone_clock_gates {master_name max_sinks max_span region_of} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $master_name } {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    set regions {}
+    foreach iterm [$gclk getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] ok x y
+        dict lappend regions [$region_of $iterm] [list $iterm $x $y]
+      }
+    }
+    set groups {}
+    dict for {region sinks} $regions {
+      lappend groups {*}[split_sinks $sinks $max_sinks [dbu $max_span]]
+    }
+    set number 0
+    foreach group $groups {
+      set xs [lmap s $group {lindex $s 1}]
+      set ys [lmap s $group {lindex $s 2}]
+      set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+      set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+      if { $number == 0 } {
+        set inst $gate
+      } else {
+        set name "[$gate getName]_clone_$number"
+        set inst [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "${name}_gclk"]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr number
+    }
+  }
+  global_connect
+  return $clones
+}
+
 # GCELL USAGE
 # Capacity and usage of every gcell on the routing layers after a global
 # route, one line each (layer, x and y of its corner in dbu), for the map.

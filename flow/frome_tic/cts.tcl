@@ -15,6 +15,18 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# CLOCK GATE CLONES
+# A gate's registers lie in the south band or the east end, and a single
+# gate's tree came out with a root buffer driving 16 sinks, twice the
+# fanout limit. Clones of at most eight registers, as in the partition, need
+# no tree of their own.
+proc top_region {iterm} {
+  return top
+}
+puts "clock gate clones: [clone_clock_gates sg13g2_slgcp_1 $gate_sinks $gate_span top_region]"
+detailed_placement
+estimate_parasitics -placement
+
 # SINKS
 set partitions {}
 foreach inst [$block getInsts] {
@@ -71,11 +83,6 @@ foreach iterm $loads {
 }
 hold_clock_trunk
 set tree_nets [list [$registers getName] reg_clk]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -macro_clustering_size $cts_cluster_size \

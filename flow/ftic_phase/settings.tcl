@@ -45,6 +45,15 @@ set pin_band 10.0                 ;# open rows along an SRAM pin edge in a chann
 
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8, clock nets included.
+set gate_sinks 8
+set gate_span 60.0                 ;# um, across a clock-gate clone's registers
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_16
+set trunk_spacing 600.0
+set tap_window 0.10                ;# ns between region means, on the global route
+set tap_delay_buffer sg13g2_buf_8
+set tap_delay_step 0.105           ;# ns that one delay buffer adds
+set tap_balance_passes 3
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
