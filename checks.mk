@@ -54,3 +54,36 @@ flat-timing:
 clock-tree-report:
 	@python3 scripts/flat_timing.py --clock-tree --phase-db $(CHECK_PHASE_DB) --top-db $(CHECK_TOP_DB) $(FLAT_SPEF) \
 		--out $(CHECKS_DIR)/clock_tree
+
+# The partition's slow SPEF loses the nets listed in dropped_nets, three inside
+# the partition and one at its edge, so each is missing in all four copies. Both
+# the flat timing and the clock tree report must fail on exactly those drivers.
+FLAT_BAD = tests/cases/own_checks/flat_timing
+
+.PHONY: flat-timing-bad
+flat-timing-bad:
+	@test -n '$(CHECK_PHASE_SPEF)' -a -n '$(CHECK_TOP_SPEF)' || { echo "flat-timing-bad needs CHECK_PHASE_SPEF and CHECK_TOP_SPEF"; exit 1; }; \
+	out=$(CHECKS_DIR)/flat_bad; mkdir -p $$out; \
+	spef='$(CHECK_PHASE_SPEF)'; test -d "$$spef" && spef="$$spef/{corner}.spef"; \
+	awk -v nets="$$(cat $(FLAT_BAD)/dropped_nets)" ' \
+		BEGIN { wanted = split(nets, list); for (i = 1; i <= wanted; i++) names[list[i]] = 1 } \
+		/^\*NAME_MAP/ { map = 1; print; next } \
+		/^$$/ { map = 0 } \
+		map && ($$2 in names) { dropped[$$1] = 1 } \
+		/^\*D_NET/ { skip = ($$2 in dropped); removed += skip } \
+		!skip { print } \
+		/^\*END/ { skip = 0 } \
+		END { if (removed != wanted) { print "dropped " removed " of " wanted " nets" > "/dev/stderr"; exit 1 } }' \
+		"$$(echo "$$spef" | sed 's/{corner}/slow/')" > $$out/ftic_phase_slow.spef \
+		|| { echo "the bad SPEF was not made"; exit 1; }; \
+	for kind in flat clock_tree; do \
+		python3 scripts/flat_timing.py $$(test $$kind = clock_tree && echo --clock-tree) --modes func --corners slow \
+			--phase-db $(CHECK_PHASE_DB) --top-db $(CHECK_TOP_DB) \
+			--phase-spef $$out/ftic_phase_{corner}.spef --top-spef '$(CHECK_TOP_SPEF)' --out $$out/$$kind \
+			> $$out/$$kind.txt 2>&1 && { echo "$$kind passed on a SPEF without the nets of $(FLAT_BAD)/dropped_nets"; exit 1; }; \
+	done; \
+	while read -r failure; do \
+		grep -h "^FAIL $$failure, nets " $$out/flat.txt $$out/clock_tree.txt \
+			|| { echo "no failure '$$failure'"; exit 1; }; \
+	done < $(FLAT_BAD)/expected_failures; \
+	echo "flat timing and clock tree report failed on the dropped nets as expected"

@@ -1,7 +1,9 @@
 set insertion_limit 5.1
 set skew_limit 0.8
 set clock_report $::env(CLOCK_REPORT)
-set clock_failures {}
+# A clock arrival on unannotated wires is an estimate, so the session's
+# annotation failures fail this report too.
+set clock_failures $annotation_failures
 
 # SINKS
 # Every register and macro clock pin of both levels. The SRAMs' BIST clock
@@ -61,6 +63,7 @@ foreach pin $sinks {
 # RESULTS
 set channel [open $clock_report w]
 puts $channel "clock arrival at $corner corner, mode $mode, [llength $sinks] sinks"
+puts $channel $annotation
 if { $ideal != {} } {
   puts $channel "clocks are ideal: [join $ideal {, }] (no clock tree built), so insertion and skew can't be measured"
   lappend clock_failures "ideal clocks"
@@ -79,11 +82,24 @@ if { $ideal == {} } {
       $clock [llength $entries] $latest $insertion_limit $skew $skew_limit]
     puts $channel [format "  earliest %.3f ns at %s" $earliest $earliest_pin]
     puts $channel [format "  latest %.3f ns at %s" $latest $latest_pin]
+
+    set levels {}
+    foreach entry $entries {
+      lassign $entry time pin
+      dict lappend levels [expr {[regexp {^(u_phase\d)/} $pin match partition] ? $partition : "top"}] $time
+    }
+    if { [dict size $levels] > 1 } {
+      foreach level [lsort [dict keys $levels]] {
+        set times [dict get $levels $level]
+        puts $channel [format "  %s: %d sinks, %.3f to %.3f ns" $level [llength $times] [lindex $times 0] [lindex $times end]]
+      }
+    }
+
     if { $latest > $insertion_limit } {
-      lappend clock_failures "$clock insertion"
+      lappend clock_failures [format "%s insertion %.3f ns, limit %.1f ns" $clock $latest $insertion_limit]
     }
     if { $skew > $skew_limit } {
-      lappend clock_failures "$clock skew"
+      lappend clock_failures [format "%s skew %.3f ns, limit %.1f ns" $clock $skew $skew_limit]
     }
   }
 }

@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[1]
 HERE = Path(__file__).resolve().parent
 MODES = ("func", "scan_shift", "mbist")
 CORNERS = ("slow", "fast")
-THREADS = 4
+SESSIONS = 3
 
 
 class CheckError(Exception):
@@ -26,16 +26,15 @@ def default_database(level):
 
 # Writes the level's netlist, records whether its clock trees are built, and
 # estimates its parasitics from placement when no SPEF is given.
-def prepare(level, database, out, estimate):
+def prepare(level, database, out, estimate, phase_lib):
     if not Path(database).is_file():
         raise CheckError(f"no database {database}")
-    env = {**os.environ, "FLOW_DIR": str(ROOT / "flow"), "NUM_CORES": str(THREADS),
+    env = {**os.environ, "FLOW_DIR": str(ROOT / "flow"), "NUM_CORES": "1",
            "FLAT_DB": str(database), "FLAT_OUT": str(out / level)}
     if estimate:
         env["FLAT_SDC"] = str(ROOT / f"constraints/{level}.func.sdc")
-    phase_lib = ROOT / "build/ftic_phase/ftic_phase_slow.lib"
-    if level == "frome_tic" and phase_lib.is_file():
-        env["PHASE_LIB"] = str(phase_lib)
+        if level == "frome_tic" and phase_lib.is_file():
+            env["PHASE_LIB"] = str(phase_lib)
     for suffix in (".v", ".clocks", ".spef"):
         (out / f"{level}{suffix}").unlink(missing_ok=True)
     log = out / f"{level}_netlist.log"
@@ -63,16 +62,25 @@ def session(mode, corner, out, spef, tree, parasitics, clock_report):
         env["CLOCK_REPORT"] = str(out / f"clock_tree_{corner}.txt")
         Path(env["CLOCK_REPORT"]).unlink(missing_ok=True)
     with open(out / f"timing_{mode}_{corner}.log", "w") as channel:
-        subprocess.run(["sta", "-no_init", "-exit", str(HERE / "flat_timing.tcl")],
-                       stdout=channel, stderr=subprocess.STDOUT, cwd=ROOT, env=env)
-    return report
+        result = subprocess.run(["sta", "-no_init", "-exit", str(HERE / "flat_timing.tcl")],
+                                stdout=channel, stderr=subprocess.STDOUT, cwd=ROOT, env=env)
+    return report, result.returncode
 
 
-def verdict(report):
+# A report without its last line, or a session that stopped with an error
+# after a PASS, has no verdict.
+def verdict(report, returncode):
     if not report.is_file():
         return None, []
     lines = report.read_text().splitlines()
-    return (lines[-1] if lines and lines[-1] in ("PASS", "FAIL") else None), lines
+    state = lines[-1] if lines and lines[-1] in ("PASS", "FAIL") else None
+    if state == "PASS" and returncode != 0:
+        state = None
+    return state, lines
+
+
+def plural(count, word):
+    return f"{count} {word}" + ("" if count == 1 else "s")
 
 
 def main():
@@ -82,6 +90,7 @@ def main():
     parser.add_argument("--phase-spef", help="the partition's parasitics folder, or a SPEF path with {corner}")
     parser.add_argument("--top-spef", help="the top's parasitics folder, or a SPEF path with {corner}")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--clock-tree", action="store_true", help="judge clock insertion and skew instead")
     parser.add_argument("--out", default="build/checks/flat")
     args = parser.parse_args()
@@ -105,48 +114,61 @@ def main():
                     spef[level] = str(ROOT / path / "{corner}.spef")
             parasitics = "extracted, from the given SPEF"
             for level, path in spef.items():
-                for corner in CORNERS:
+                for corner in args.corners:
                     if not (ROOT / path.format(corner=corner)).is_file():
                         raise CheckError(f"no SPEF {path.format(corner=corner)} of {level}")
+
+        # The top's estimate needs the partition's timing view, which the flow
+        # writes beside the partition's database.
+        phase_lib = Path(args.phase_db).resolve().parent / "ftic_phase_slow.lib"
+        levels = (("ftic_phase", args.phase_db), ("frome_tic", args.top_db))
+        with ThreadPoolExecutor(len(levels)) as pool:
+            prepared = list(pool.map(lambda level: prepare(*level, out, estimate, phase_lib), levels))
         clocks = {}
-        for level, database in (("ftic_phase", args.phase_db), ("frome_tic", args.top_db)):
-            for port, (state, loads) in prepare(level, database, out, estimate).items():
+        for (level, database), found in zip(levels, prepared):
+            for port, (state, loads) in found.items():
                 clocks[f"{level} {port}"] = state
                 lines.append(f"{level} {port}: clock tree {state} ({loads} loads on the port's net)")
         tree = "built" if all(state == "built" for state in clocks.values()) else "ideal"
         lines.append(f"parasitics: {parasitics}")
 
         # SESSIONS
-        # One corner a session: setup at the slow corner, hold at the fast one.
+        # One corner a session, since generated clocks' latencies mix corners
+        # when several are loaded. The func sessions also measure the clock tree.
         modes = ["func"] if args.clock_tree else args.modes
-        jobs = [(mode, corner) for mode in modes for corner in CORNERS]
-        with ThreadPoolExecutor(THREADS) as pool:
-            reports = list(pool.map(lambda job: session(*job, out, spef, tree, parasitics, job[0] == "func"), jobs))
+        jobs = [(mode, corner) for mode in modes for corner in args.corners]
+        with ThreadPoolExecutor(SESSIONS) as pool:
+            results = list(pool.map(lambda job: session(*job, out, spef, tree, parasitics, job[0] == "func"), jobs))
 
         # RESULTS
         failed = []
-        if args.clock_tree:
-            reports = [out / f"clock_tree_{corner}.txt" for corner in CORNERS]
-        for report in reports:
-            state, text = verdict(report)
+        for (mode, corner), (report, returncode) in zip(jobs, results):
+            state, text = verdict(report, returncode)
             if state is None:
-                failed.append(report.stem)
-                lines.append(f"{report.stem}: no verdict (see the session's log in {out})")
+                failed.append(f"{mode} {corner}: no verdict (see {out}/timing_{mode}_{corner}.log)")
                 continue
             if args.clock_tree:
-                lines += text[:-1]
+                clock_state, clock_text = verdict(out / f"clock_tree_{corner}.txt", 0)
+                if clock_state is None:
+                    failed.append(f"{corner}: no clock tree report (see {out}/timing_{mode}_{corner}.log)")
+                    continue
+                lines += [line for line in clock_text[:-1] if not line.startswith("failed: ")]
+                failed += [f"{corner}: {line[8:]}" for line in clock_text if line.startswith("failed: ")]
             else:
-                lines += [line for line in text if re.match(r"(\w+ (slow|fast) (setup|hold): |failed: )", line)]
-            if state == "FAIL":
-                failed.append(report.stem)
-        if not args.clock_tree:
-            lines += [line for line in verdict(reports[0])[1] if line.startswith(("clocks:", "unannotated"))]
+                lines += [f"{mode} {corner} {line}" if line.startswith("annotation: ") else line for line in text
+                          if line.startswith("annotation: ") or re.match(rf"{mode} {corner} (setup|hold): ", line)]
+                failed += [f"{mode} {corner}: {line[8:]}" for line in text if line.startswith("failed: ")]
+        if not args.clock_tree and results:
+            lines += [line for line in verdict(*results[0])[1] if line.startswith("clocks:")]
+        lines += [f"FAIL {failure}" for failure in failed]
         if failed:
-            lines.append(f"FAIL: {' '.join(failed)}")
-        elif args.clock_tree:
-            lines.append("PASS: insertion and skew within their limits at both corners")
+            lines.append(f"FAIL: {plural(len(failed), 'failure')} in {plural(len(jobs), 'session')}")
         else:
-            lines.append(f"PASS: setup and hold met in {', '.join(modes)}")
+            corners = " and ".join(args.corners) + (" corners" if len(args.corners) > 1 else " corner")
+            if args.clock_tree:
+                lines.append(f"PASS: insertion and skew within their limits at the {corners}")
+            else:
+                lines.append(f"PASS: setup and hold met in {', '.join(modes)} at the {corners}")
         status = 1 if failed else 0
     except CheckError as error:
         lines.append(f"FAIL: {error}")

@@ -9,12 +9,10 @@ switch $corner {
   slow {
     set cell_corner slow_1p08V_125C
     set sram_corner slow_1p08V_125C
-    set check max
   }
   fast {
     set cell_corner fast_1p32V_m40C
     set sram_corner fast_1p32V_m55C
-    set check min
   }
   default {
     error "unknown corner $corner"
@@ -44,16 +42,95 @@ lappend notes "top netlist: $::env(TOP_NETLIST)"
 
 # PARASITICS
 # Read ahead of the SDC, whose mean clock arrival needs the tree's wires.
-# Read once only: a second read adds to the first.
+# The top's SPEF goes first. A read at the top level replaces the network of
+# each net it names, while a read with -path adds the partition's part of an
+# edge net to the network of the net outside, joined at the partition pin. In
+# the other order the edge nets kept one part only. Each file is read once,
+# since a second read adds to the first.
+set failures {}
+set annotation_failures {}
+sta::redirect_string_begin
+read_spef $::env(TOP_SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(PHASE_SPEF)
 }
-read_spef $::env(TOP_SPEF)
-lappend notes "parasitics: $::env(FLAT_PARASITICS) ($::env(PHASE_SPEF) in each copy, $::env(TOP_SPEF))"
+set log [sta::redirect_string_end]
+set spef_warnings [regexp -all -inline -line {^Warning.*$} $log]
+if { $spef_warnings != {} } {
+  lappend annotation_failures "[llength $spef_warnings] warnings while reading the SPEF, first: [lindex $spef_warnings 0]"
+  puts $log
+}
+lappend notes "parasitics: $::env(FLAT_PARASITICS) ($::env(TOP_SPEF), then $::env(PHASE_SPEF) in each copy)"
+
+# ANNOTATION
+# Every driver on a net must have parasitics that reach all its loads. An
+# output with no net has no wire to annotate and is counted apart. Those are
+# the open outputs of the clock tree's dummy loads (clkload*), which the
+# annotation report lists as unannotated drivers.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set log [sta::redirect_string_end]
+if { ![regexp {Found (\d+) unannotated drivers} $log match unannotated_count]
+     || ![regexp {Found (\d+) partially unannotated drivers} $log match partial_count] } {
+  error "unread annotation report: $log"
+}
+set section ""
+set unannotated {}
+set partial {}
+foreach line [split $log "\n"] {
+  if { [regexp {^Found \d+ unannotated} $line] } {
+    set section unannotated
+  } elseif { [regexp {^Found \d+ partially} $line] } {
+    set section partial
+  } elseif { $section != "" && [regexp {^ (\S.*)$} $line match name] } {
+    lappend $section $name
+  }
+}
+if { [llength $unannotated] != $unannotated_count || [llength $partial] != $partial_count } {
+  error "annotation report lists [llength $unannotated] and [llength $partial] drivers against counts of $unannotated_count and $partial_count"
+}
+
+proc net_name {pin name} {
+  if { $pin == "NULL" || [$pin is_top_level_port] || [$pin net] == "NULL" } {
+    return $name
+  }
+  return [get_full_name [$pin net]]
+}
+
+set open_outputs 0
+set unannotated_nets {}
+foreach name $unannotated {
+  set pin [sta::find_pin $name]
+  if { $pin != "NULL" && ![$pin is_top_level_port] && [$pin net] == "NULL" } {
+    incr open_outputs
+  } else {
+    lappend unannotated_nets [net_name $pin $name]
+  }
+}
+set partial_nets {}
+foreach name $partial {
+  lappend partial_nets [net_name [sta::find_pin $name] $name]
+}
+
+set drivers [llength [get_ports -quiet -filter "direction == input"]]
+foreach pin [get_pins -hierarchical *] {
+  if { ![$pin is_hierarchical] && [$pin is_driver] && [$pin net] != "NULL" } {
+    incr drivers
+  }
+}
+set annotated [expr {$drivers - [llength $unannotated_nets] - [llength $partial_nets]}]
+set annotation [format "annotation: %d of %d drivers annotated, %d unannotated, %d partly; %d open outputs with no net" \
+  $annotated $drivers [llength $unannotated_nets] [llength $partial_nets] $open_outputs]
+if { $unannotated_nets != {} } {
+  lappend annotation_failures "[llength $unannotated_nets] drivers without parasitics, nets [join [lrange $unannotated_nets 0 4] {, }]"
+}
+if { $partial_nets != {} } {
+  lappend annotation_failures "[llength $partial_nets] drivers with loads outside their parasitics, nets [join [lrange $partial_nets 0 4] {, }]"
+}
+lappend failures {*}$annotation_failures
 
 # CONSTRAINTS
 # A constraint that matches nothing only warns, so any warning fails.
-set failures {}
 set ::clock_tree_built [expr {$::env(FLAT_CLOCK_TREE) == "built"}]
 sta::redirect_string_begin
 read_sdc $root/constraints/frome_tic.$mode.sdc
@@ -78,37 +155,56 @@ if { $::clock_tree_built } {
   lappend notes "clocks: ideal, since no clock tree is built yet"
 }
 
-# ANNOTATION
-sta::redirect_string_begin
-report_parasitic_annotation
-set log [sta::redirect_string_end]
-if { ![regexp {Found (\d+) unannotated drivers} $log match unannotated]
-     || ![regexp {Found (\d+) partially unannotated drivers} $log match partial] } {
-  error "unread annotation report: $log"
-}
-lappend notes "unannotated drivers: $unannotated, partly annotated: $partial (nets across a partition edge keep the top's part)"
-
 # PATHS
-set kind [expr {$check == "max" ? "setup" : "hold"}]
-set worst [expr {[sta::worst_slack_cmd $check] * 1e9}]
-set total [expr {[sta::total_negative_slack_cmd $check] * 1e9}]
-set violations [sta::endpoint_violation_count $check]
-set summary [format "%s %s %s: worst %.3f ns, total %.3f ns, %d endpoints violated" \
-  $mode $corner $kind $worst $total $violations]
-if { $worst < 0.0 } {
-  lappend failures "$kind slack [format %.3f $worst] ns"
+# Setup binds at the slow corner and hold at the fast one, but both checks are
+# judged at both corners.
+set endpoints [sta::endpoint_count]
+set summaries {}
+set worst_paths {}
+foreach {check kind} {max setup min hold} {
+  set worst [expr {[sta::worst_slack_cmd $check] * 1e9}]
+  set total [expr {[sta::total_negative_slack_cmd $check] * 1e9}]
+  set violations [sta::endpoint_violation_count $check]
+  sta::redirect_string_begin
+  report_checks -path_delay $check -group_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3
+  set path [sta::redirect_string_end]
+  lappend worst_paths $path
+  if { ![regexp -line {^Startpoint: (\S+)} $path match start] || ![regexp -line {^Endpoint: (\S+)} $path match end] } {
+    set start none
+    set end none
+  }
+
+  set levels {}
+  if { $violations > 0 } {
+    set violated {}
+    foreach path_end [find_timing_paths -path_delay $check -group_path_count $violations -endpoint_path_count 1 -slack_max 0] {
+      dict set violated [get_full_name [$path_end pin]] 1
+    }
+    foreach name [dict keys $violated] {
+      dict incr levels [expr {[regexp {^(u_phase\d)/} $name match partition] ? $partition : "top"}]
+    }
+    set levels " ([join [lmap {level count} [lsort -stride 2 -index 0 $levels] {concat $level $count}] {, }])"
+  }
+  lappend summaries [format "%s %s %s: worst %.3f ns, total %.3f ns, %d of %d endpoints violated%s, worst path %s to %s" \
+    $mode $corner $kind $worst $total $violations $endpoints $levels $start $end]
+  if { $worst < 0.0 } {
+    lappend failures "$kind slack [format %.3f $worst] ns on $violations endpoints"
+  }
 }
 
 set report $::env(FLAT_REPORT)
 set channel [open $report w]
-foreach note $notes {
-  puts $channel $note
+foreach line [concat $notes [list $annotation] $summaries] {
+  puts $channel $line
 }
-puts $channel $summary
+foreach path $worst_paths {
+  puts $channel $path
+}
 close $channel
 sta::redirect_file_append_begin $report
-report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 3
-report_checks -path_delay $check -group_path_count 1 -fields {slew cap fanout} -digits 3
+foreach check {max min} {
+  report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 3
+}
 sta::redirect_file_end
 
 # CLOCK TREE
@@ -123,5 +219,6 @@ foreach failure $failures {
 }
 puts $channel [expr {$failures == {} ? "PASS" : "FAIL"}]
 close $channel
-puts $summary
+puts $annotation
+puts [join $summaries "\n"]
 exit [expr {$failures == {} ? 0 : 1}]
