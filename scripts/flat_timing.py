@@ -133,8 +133,8 @@ def main():
         lines.append(f"parasitics: {parasitics}")
 
         # SESSIONS
-        # One corner a session, since generated clocks' latencies mix corners
-        # when several are loaded. The func sessions also measure the clock tree.
+        # One corner a session, each with its own Liberty and SPEF. The func
+        # sessions also measure the clock tree.
         modes = ["func"] if args.clock_tree else args.modes
         jobs = [(mode, corner) for mode in modes for corner in args.corners]
         with ThreadPoolExecutor(SESSIONS) as pool:
