@@ -292,10 +292,11 @@ def main():
         failed = [violation for violation in found if violation["fails"]]
         standing = [violation for violation in found if not violation["fails"]]
         if failed:
-            lines.append(f"FAIL: {len(failed)} antenna violations")
+            lines.append(f"FAIL: {len(failed)} antenna violation{'s' if len(failed) > 1 else ''}")
             lines += [describe(violation) for violation in failed]
         if standing:
-            lines.append(f"{len(standing)} inputs over {LIMIT:.0f} and within {ALLOWED:.0f}, which may stand:")
+            lines.append(f"{len(standing)} input{'s' if len(standing) > 1 else ''} over {LIMIT:.0f} and within "
+                         f"{ALLOWED:.0f}, which may stand:")
             lines += [describe(violation) for violation in standing]
         if not failed:
             lines.append(f"PASS: no antenna ratio over {ALLOWED:.0f}")
