@@ -144,6 +144,7 @@ def build(args, out, work, logs, pool):
                "HANDOFF_SOURCE_SDC": f"constraints/{TOP}.func.sdc"}
         if corner == "slow":
             env["HANDOFF_LEF"] = "1"
+            env["HANDOFF_PHASE_LEF"] = str(out / PHASE / f"{PHASE}.lef")
         jobs.append((f"timing view {TOP} {corner}", ["openroad", "-no_init", "-exit", str(HERE / "timing_model.tcl")],
                      logs / f"model_{TOP}_{corner}.log", env, None))
     results = list(pool.map(lambda job: run(*job), jobs))
@@ -252,11 +253,26 @@ def bad_cases(out, work, pool, top_dir):
                                                      "-r", str(HERE / "check_gds.py")],
                  bad / "gds_empty.log", None, bad / "gds_empty.txt", f"{PHASE} has no layout in the top"))
 
+    # The partition's abstract with its pin bypass moved by 0.48 um, against
+    # the one that the top's database holds.
+    moved = re.sub(r"(\n  PIN bypass\n.*?RECT\s+)([\d.]+) 0 ([\d.]+) ",
+                   lambda found: "%s%.2f 0 %.2f " % (found.group(1), float(found.group(2)) + 0.48,
+                                                    float(found.group(3)) + 0.48), lef, count=1, flags=re.S)
+    (bad / "moved" / PHASE).mkdir(parents=True, exist_ok=True)
+    (bad / "moved" / PHASE / f"{PHASE}.lef").write_text(moved)
+    env = {"HANDOFF_LEVEL": TOP, "HANDOFF_CORNER": "slow", "HANDOFF_OUT": str(bad), "HANDOFF_WORK": str(bad),
+           "HANDOFF_DB": str(top_dir / "final.odb"), "HANDOFF_SPEF": str(top_dir / "final_slow.spef"),
+           "HANDOFF_PHASE_LIB": str(out / PHASE / f"{PHASE}_slow.lib"), "HANDOFF_SOURCE_SDC": f"constraints/{TOP}.func.sdc",
+           "HANDOFF_LEF": "1", "HANDOFF_PHASE_LEF": str(bad / "moved" / PHASE / f"{PHASE}.lef")}
+    jobs.append(("top on another partition abstract", ["openroad", "-no_init", "-exit", str(HERE / "timing_model.tcl")],
+                 bad / "model_moved.log", env, None, "1 pins differ (bypass)"))
+
     lines = []
     failed = []
     for job, result in zip(jobs, pool.map(lambda job: run(*job[:5]), jobs)):
         expected = job[5]
-        hit = [line for line in result["lines"] if expected in line]
+        text = result["lines"] or Path(result["log"]).read_text(errors="replace").splitlines()
+        hit = [line.strip() for line in text if expected in line]
         if result["passed"] or result["status"] == 0:
             failed.append(job[0])
             lines.append(f"{job[0]}: passed the read-back")
@@ -310,6 +326,8 @@ def main():
                     lines += [f"  {line}" for line in result["lines"][:-1]]
                 for result in built:
                     lines.append(f"{result['name']}: written")
+                    lines += [f"  {line[6:]}" for line in Path(result["log"]).read_text().splitlines()
+                              if line.startswith("note: ")]
                 lines.append("warnings:")
                 for result in built + checked:
                     for kind, (count, first) in sorted(warnings(result["log"]).items()):

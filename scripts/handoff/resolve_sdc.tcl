@@ -48,6 +48,12 @@ foreach line $lines {
 if { [dict size $references] == 0 } {
   error "$source_sdc calls no at_mean_arrival"
 }
+dict for {variable reference} $references {
+  dict with reference {
+    puts [format "note: %s at %s, late %.3f ns, early %.3f ns, mean over %d registers %.3f ns" \
+      $clock $pin $late $early $registers $mean]
+  }
+}
 
 # HAND-OFF SDC
 set output [list \
