@@ -105,6 +105,9 @@ def build(args, out, work, logs, pool):
     source = {PHASE: phase_dir, TOP: top_dir}
     needed = inputs(phase_dir, top_dir)
     notes = [f"{level} from {path}" for level, path in source.items()]
+    for folder in (out / PHASE, out / TOP, work, logs):
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
 
     # COPIES
     for level in (PHASE, TOP):
@@ -299,21 +302,18 @@ def main():
     start = time.time()
     lines = []
     status = 0
+    summary = out / ("bad_cases.txt" if args.bad else "handoff.txt")
+    for level, folder in ((PHASE, args.phase_dir), (TOP, args.top_dir)):
+        if out == (ROOT / folder).resolve() or out in (ROOT / folder).resolve().parents:
+            print(f"FAIL: the hand-off folder {out} holds the {level} inputs")
+            return 1
     try:
-        for level, folder in ((PHASE, args.phase_dir), (TOP, args.top_dir)):
-            if out == (ROOT / folder).resolve() or out in (ROOT / folder).resolve().parents:
-                raise HandoffError(f"the hand-off folder {out} holds the {level} inputs")
         with ThreadPoolExecutor(args.threads) as pool:
             if args.bad:
                 lines, failed = bad_cases(out, work, pool, Path(args.top_dir))
-                summary = out / "bad_cases.txt"
                 lines.append(f"FAIL: {' '.join(failed)} not caught" if failed else "PASS: every broken view failed its read-back")
                 status = 1 if failed else 0
             else:
-                summary = out / "handoff.txt"
-                for folder in (out / PHASE, out / TOP, work, logs):
-                    shutil.rmtree(folder, ignore_errors=True)
-                    folder.mkdir(parents=True)
                 notes, built = build(args, out, work, logs, pool)
                 lines += notes
                 checked = read_back(out, work, logs, pool, Path(args.top_dir))
@@ -328,10 +328,10 @@ def main():
                     lines.append(f"{result['name']}: written")
                     lines += [f"  {line[6:]}" for line in Path(result["log"]).read_text().splitlines()
                               if line.startswith("note: ")]
-                lines.append("warnings:")
-                for result in built + checked:
-                    for kind, (count, first) in sorted(warnings(result["log"]).items()):
-                        lines.append(f"  {result['name']}: {count} x {kind}: {first}")
+                found = [f"  {result['name']}: {count} x {kind}: {first}" for result in built + checked
+                         for kind, (count, first) in sorted(warnings(result["log"]).items())]
+                lines.append(f"warnings in {len(built + checked)} session logs: {len(found) or 'none'}")
+                lines += found
                 lines.append("files:")
                 for path in sorted(out.glob("*/*")):
                     if path.parent.name in (PHASE, TOP):
@@ -340,7 +340,6 @@ def main():
                 lines.append(f"FAIL: {' '.join(failed)}" if failed else "PASS: every view read back")
                 status = 1 if failed else 0
     except (HandoffError, subprocess.CalledProcessError) as error:
-        summary = out / ("bad_cases.txt" if args.bad else "handoff.txt")
         lines.append(f"FAIL: {error}")
         status = 1
     out.mkdir(parents=True, exist_ok=True)
