@@ -10,7 +10,7 @@ We ran both targets on the stable copy of the last routed layouts, the top of co
    make -f handoff.mk handoff HANDOFF_PHASE_DIR=/var/cache/frome_tic/snap_7a21119/ftic_phase \
        HANDOFF_TOP_DIR=/var/cache/frome_tic/snap_7a21119/frome_tic
 
-The variables default to build/ftic_phase and build/frome_tic. ``HANDOFF_DIR`` (build/handoff) sets the output, and ``HANDOFF_THREADS`` (3) sets how many single-threaded sessions run at once. The whole target took 98 to 118 s over five runs on 3 threads and ``handoff-bad`` 14 s. The summary with every figure below is build/handoff/handoff.txt, with the session logs in build/handoff/logs.
+The variables default to build/ftic_phase and build/frome_tic. ``HANDOFF_DIR`` (build/handoff) sets the output, and ``HANDOFF_THREADS`` (3) sets how many single-threaded sessions run at once. The whole target took 75 to 118 s on 3 threads, 108 s in the run whose figures are given here, and ``handoff-bad`` 14 s. The summary with every figure below is build/handoff/handoff.txt, with the session logs in build/handoff/logs.
 
 What is handed off
 ------------------
