@@ -360,13 +360,13 @@ proc remove_rebuffer_chains {min_length} {
   return [llength $names]
 }
 
-proc repair_setup {margin} {
-  repair_timing -setup -setup_margin $margin -repair_tns 100
+proc repair_setup {margin args} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$args
   for {set round 0} {$round < 2} {incr round} {
     if { [remove_rebuffer_chains 6] == 0 } {
       break
     }
-    repair_timing -setup -setup_margin $margin -repair_tns 100
+    repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$args
   }
 }
 

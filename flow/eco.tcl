@@ -13,6 +13,7 @@ set_wire_parasitics
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_DIR)/${source}_$corner.spef
 }
+
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 free_scan_controls
@@ -36,14 +37,28 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+puts "eco: start, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 repair_design -slew_margin 20 -cap_margin 20
-# The top's last round stopped in setup repair with RSZ-0074, a net whose
-# global route reached one of its two pins. The round then goes on with hold
-# repair and the reroute, and says so in its log.
-if { [catch {repair_setup $setup_margin} message] } {
-  puts "eco: setup repair stopped: $message"
+
+# The moves that rebuild a net (buffering, buffer removal, cloning) take the
+# net's tree from the global route, which on a routed database can miss a
+# load pin (RSZ-0074). On the top's last round this was a delay cell's A pin
+# at y 35.43 to 36.10 um, across a gcell edge at 36.0 um, which the router
+# reaches from the lower gcell while the resizer looks in the upper one, and
+# other nets followed once it was held. The round then repairs setup again
+# by sizing and pin swaps alone, and says so. Any other error stops it.
+utl::teeStringBegin
+set failed [catch {repair_setup $setup_margin} message]
+set log [utl::teeStringEnd]
+if { $failed } {
+  if { ![regexp {RSZ-0074\] [^\n]*} $log reason] } {
+    error "setup repair failed: $message"
+  }
+  puts "eco: setup repair again by sizing and pin swaps, after $reason"
+  repair_setup $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin
+puts "eco: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # HOLD LEFTOVERS
 # repair_timing -hold gives up on some endpoints (RSZ-0064). Each of them
