@@ -1,0 +1,536 @@
+FROME-TIC integration notes
+===========================
+
+FROME-TIC removes the interleave spurs of the four-phase 533 MS/s converter. It takes the four 14-bit sub-ADC words of every 133 MHz cycle on its north edge and returns the corrected 64-bit vector 12 cycles later on its east edge, where it also takes the words of the slow reference ADC that adapt its kernels. The chip receives it as one hardened block, ``frome_tic``, in IHP SG13G2. Its GDS holds the four copies of the partition ``ftic_phase`` with their 16 SRAM macros. The register port (a 25 MHz request/acknowledge handshake), scan and memory BIST are on the south edge. Ports, registers and bus formats are defined in "FROME-TIC interface", and the design in "FROME-TIC plan".
+
+Unless a row says otherwise, every figure below was measured on the last routed layouts, the top of commit 7a21119 on the partition of commit d214b47, and each names its run. Both levels are being rebuilt, so each measured figure sits in one table row and will be refreshed on the closing layout. The block is not signed off yet (see "Open items").
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Outline
+     - 4430.4 x 1107.54 um, origin at the south-west corner
+     - final DEF, 7a21119
+   * - Partitions
+     - four ``ftic_phase`` of 1012.8 x 967.68 um, orientation N, lower left corners at x = 24.96, 1078.08, 2131.2 and 3184.32 um, all at y = 103.78 um
+     - final DEF, 7a21119
+   * - Signal pins
+     - 242 on the north, east and south edges, none on the west edge
+     - final DEF, 7a21119
+
+The pins below are read from the final DEF of 7a21119. Every signal pin is 0.2 um wide and reaches 0.8 um into the outline. Bits are placed in ascending order from west to east on the north and south edges, and from south to north on the east edge. The south edge holds its pins in alphabetical order. Spans are given between pin centres, and the pitch alternates between the two values because the pins sit on the routing tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Count
+     - Edge, layer
+     - Span (um)
+     - Pitch (um)
+   * - ``adc0_data[13:0]``
+     - in
+     - 14
+     - north, Metal2
+     - x 505.44 to 557.28
+     - 3.84, 4.32
+   * - ``adc1_data[13:0]``
+     - in
+     - 14
+     - north, Metal2
+     - x 1558.56 to 1610.40
+     - 3.84, 4.32
+   * - ``adc2_data[13:0]``
+     - in
+     - 14
+     - north, Metal2
+     - x 2611.68 to 2663.52
+     - 3.84, 4.32
+   * - ``adc3_data[13:0]``
+     - in
+     - 14
+     - north, Metal2
+     - x 3664.80 to 3716.64
+     - 3.84, 4.32
+   * - ``clk``
+     - in
+     - 1
+     - north, Metal2
+     - x 2111.04
+     -
+   * - ``out_data[63:0]``, ``out_valid``
+     - out
+     - 65
+     - east, Metal3
+     - y 17.22 to 865.20
+     - 13.02, 13.44
+   * - ``ref_data[15:0]``, ``ref_valid``
+     - in
+     - 17
+     - east, Metal3
+     - y 878.64 to 1090.32
+     - 13.02, 13.44
+   * - ``mbist_done``, ``mbist_fail``, ``mbist_mode``
+     - out, out, in
+     - 3
+     - south, Metal2
+     - x 1807.20 to 1823.04
+     - 7.68, 8.16
+   * - ``reg_ack``
+     - out
+     - 1
+     - south, Metal2
+     - x 1831.20
+     -
+   * - ``reg_addr[15:0]``
+     - in
+     - 16
+     - south, Metal2
+     - x 1839.36 to 1959.36
+     - 7.68, 8.16
+   * - ``reg_clk``
+     - in
+     - 1
+     - south, Metal2
+     - x 1967.04
+     -
+   * - ``reg_rdata[31:0]``
+     - out
+     - 32
+     - south, Metal2
+     - x 1975.20 to 2223.36
+     - 7.68, 8.16
+   * - ``reg_req``, ``reg_rst_n``
+     - in
+     - 2
+     - south, Metal2
+     - x 2231.04 to 2239.20
+     - 8.16
+   * - ``reg_wdata[31:0]``
+     - in
+     - 32
+     - south, Metal2
+     - x 2247.36 to 2495.04
+     - 7.68, 8.16
+   * - ``reg_we``, ``rst_n``, ``scan_en``
+     - in
+     - 3
+     - south, Metal2
+     - x 2503.20 to 2519.04
+     - 7.68, 8.16
+   * - ``scan_in[5:0]``
+     - in
+     - 6
+     - south, Metal2
+     - x 2527.20 to 2567.04
+     - 7.68, 8.16
+   * - ``scan_out[5:0]``
+     - out
+     - 6
+     - south, Metal2
+     - x 2575.20 to 2615.04
+     - 7.68, 8.16
+   * - ``test_mode``
+     - in
+     - 1
+     - south, Metal2
+     - x 2623.20
+     -
+
+Each group of sub-ADC pins lies straight above the ``adc_data`` pins of its partition, with its port buffers in the north band below. Every input pin drives the gate of one cell (two for ``reg_clk``). Most are ``sg13g2_buf_4``, ``ref_data`` and most register port inputs drive hold delay cells (``sg13g2_dlygate4sd3_1``), ``clk`` and ``reg_clk`` drive ``sg13g2_buf_16``, and the smallest gate is the ``sg13g2_buf_1`` behind ``scan_en``. Every output pin is driven by an ``sg13g2_buf_4``. No pin has an antenna diode.
+
+Routing over the block
+----------------------
+
+The partitions route their signals on Metal1 to Metal5 and carry their supply straps on TopMetal1. The top routes its own signals on Metal1 to TopMetal1, in the bands and channels around the partitions and never across them, and uses TopMetal2 for its supply straps alone. The block's abstract therefore blocks Metal1 to TopMetal2 over the whole outline. Since TopMetal2 is the kit's top metal, nothing is free above the block. Chip nets must go round it and reach each pin from outside the outline on the pin's own layer.
+
+The abstract carries no antenna figures. The chip's antenna check must therefore judge each net that ends at one of our inputs against the gate that the netlist gives at that pin, with no diode.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, which also feeds the SRAM arrays. Its pins are the TopMetal2 straps, each with a 2 x 10 um pin shape at its west and east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps
+     - Width, pitch
+     - Nets, positions
+     - Extent
+   * - TopMetal2, horizontal
+     - 10 um, one strap every 40 um with the nets alternating
+     - 14 ``VSS`` at y = 43.78 to 1083.78 um, 13 ``VDD`` at y = 83.78 to 1043.78 um (centres)
+     - the whole width, over the partitions too
+   * - TopMetal2, horizontal
+     - 2.5 um
+     - ``VDD`` at y = 1098.0 um
+     - over the north band, x = 4.8 to 4227.8 um, broken between 2105 and 2107 um
+   * - TopMetal1, vertical
+     - 4 um at 50.4 um
+     - both
+     - the top's own regions, joined to TopMetal2
+   * - Metal1 rails
+     - 0.44 um
+     - both
+     - the top's own rows
+   * - Partition grid
+     - TopMetal1 4 um at 50.4 um, Metal5 1.8 um at 25.2 um over the SRAMs
+     - both
+     - joined to the TopMetal2 straps above
+
+The chip grid must join every TopMetal2 strap at both ends, at the west edge (x = 0) and at the east edge (x = 4430.4 um). No strap can be fed from above, and our IR analysis fed each strap 10 um inside those two edges and nowhere else. A strap fed at one end only raises the drop above the figures below.
+
+The plan ("Power") gives 1.5% of the 3% static drop per rail to each level, which leaves nothing for the chip grid. The share below is therefore what the measured drops leave, and it moves with every new layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop, workload power
+     - ``VDD``
+     - ``VSS``
+     - Run, commit
+   * - Top level, fed at the strap ends
+     - 0.78%
+     - 0.25%
+     - full sign-off of the top, 7a21119
+   * - Partition
+     - 0.145%
+     - 0.145% (one figure recorded for both rails)
+     - full sign-off of the partition, d214b47
+   * - Left to the chip grid of the 3%
+     - 2.07%
+     - 2.60%
+     - the two rows above
+   * - Power of the whole block on the workload
+     - 150.3 mW
+     -
+     - full sign-off of the top, 1a2d0db (not read on the new layout)
+
+Clock
+-----
+
+``clk`` enters on Metal2 in the channel between partitions 1 and 2, and drives an ``sg13g2_buf_16`` 30 um inside the north edge. The trunk runs down that channel to the south band. From there an H of equal buffers and wire reaches the four partitions' clock pins, in the middle of their south edges, and a branch with its own tree reaches the top's registers, which the flow balances against the partitions' registers. ``reg_clk`` has a tree of its own in the south band. The plan ("Clocking") caps the insertion at 5.1 ns and the skew at 0.8 ns, over every register and SRAM clock pin of both levels.
+
+Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracted, with the 5% OCV of the constraints. The first three rows are those of the run record "Second full pass: the top on the rebuilt partition". That run left 402 drivers without parasitics, most at the partition edges. Commit c9bcecf made the flat report read every net whole. The next eight rows were measured that way on the same layouts and are not in a run record yet. The last two rows come from the hand-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (ns)
+     - Fast (ns)
+     - Run, commit
+   * - Insertion at the latest sink, both levels
+     - 3.684
+     - 1.672
+     - ``make clock-tree-report``, 7a21119, 402 drivers unannotated
+   * - Skew across both levels
+     - 0.787
+     - 0.425
+     - the same run
+   * - Earliest sink (an SRAM clock pin of partition 0)
+     - 2.897
+     - 1.247
+     - the same run
+   * - Insertion at the latest sink, every driver annotated
+     - 3.816
+     - 1.705
+     - clock-tree report of c9bcecf on the 7a21119 layouts
+   * - Skew across both levels, every driver annotated
+     - 0.907 (over the 0.8 ns budget)
+     - 0.426
+     - the same run
+   * - SRAM clock pins (``A_CLK`` of all 16, ``B_CLK`` of the 8 history macros)
+     - 3.069 to 3.365
+     - 1.347 to 1.475
+     - flat arrival session on the 7a21119 layouts, every driver annotated
+   * - Registers of the partitions
+     - 3.285 to 3.816, mean 3.527
+     - 1.430 to 1.705, mean 1.562
+     - the same session
+   * - Registers of the top
+     - 2.908 to 3.436, mean 3.113
+     - 1.279 to 1.603, mean 1.402
+     - the same session
+   * - Registers that capture ``adc0_data`` to ``adc3_data``
+     - 3.393 to 3.725
+     - 1.533 to 1.632
+     - the same session
+   * - Registers that launch ``out_data`` and ``out_valid``
+     - 2.961 to 3.158
+     - 1.375 to 1.476
+     - the same session
+   * - Registers that capture ``ref_data`` and ``ref_valid``
+     - 2.977 to 3.134
+     - 1.346 to 1.407
+     - the same session
+   * - Reference of the ``clk`` port budgets, mean over the top's 990 registers
+     - 2.937
+     - 1.317
+     - ``make handoff``, 7a21119, partitions as their timing views
+   * - Reference of the ``reg_clk`` port budgets, mean over its 94 registers
+     - 1.167
+     - 0.478
+     - the same run
+
+The sub-ADC output registers, the receiver of ``out_data`` and the reference ADC are clocked by the converter's own tree. Every port budget of the block counts from the mean clock arrival at the top's own registers of the port's clock, and not from the ``clk`` pin (the constraints use the sign-off helper ``at_mean_arrival``). If the converter's tree delivers the clock to its registers at our reference arrival, measured from the point where the two trees part, each budget below is a plain share of the cycle between two registers, and our insertion does not shorten it. A converter register clocked earlier than our reference gains that difference in setup margin on a sub-ADC word and loses it in hold margin, and for ``out_data`` the reverse holds at the receiver. The chip team should therefore balance the converter's tree to the reference rows of the table at each corner. The insertion cap is what keeps our reference close to a tree of the converter's size.
+
+Note that the sub-ADC words are captured inside the partitions, which the extracted layout clocks later than the top's registers. This adds to the setup margin of those inputs. Their hold check at the top uses the partitions' timing views and is met in the sign-off of the top.
+
+Port budgets
+------------
+
+Each entry gives the ``-max`` and ``-min`` delay in ns outside the block, counted from the reference arrival of the port's clock (see "Clock"), as in the constraints of each mode. The hand-off SDC files state the same budgets as numbers after the clock pin for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Clock
+     - func
+     - mbist
+     - scan_shift
+   * - ``adc0_data`` to ``adc3_data``
+     - 56 in
+     - ``clk``
+     - 3.4 / 0.0
+     - 3.4 / 0.0
+     - 20.0 / 0.0
+   * - ``ref_data``, ``ref_valid``
+     - 17 in
+     - ``clk``
+     - 3.75 / 0.0
+     - 3.75 / 0.0
+     - 20.0 / 0.0
+   * - ``out_data``, ``out_valid``
+     - 65 out
+     - ``clk``
+     - 3.0 / 0.0
+     - 3.0 / 0.0
+     - 20.0 / 0.0
+   * - ``scan_in[4:0]``
+     - 5 in
+     - ``clk``
+     - 3.75 / 0.0
+     - 3.75 / 0.0
+     - 20.0 / 0.0
+   * - ``scan_out[4:0]``, ``mbist_done``, ``mbist_fail``
+     - 7 out
+     - ``clk``
+     - 3.75 / 0.0
+     - 3.75 / 0.0
+     - 20.0 / 0.0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``scan_in[5]``
+     - 51 in
+     - ``reg_clk``
+     - 20.0 / 0.0
+     - 20.0 / 0.0
+     - 20.0 / 0.0
+   * - ``reg_ack``, ``reg_rdata``, ``scan_out[5]``
+     - 34 out
+     - ``reg_clk``
+     - 20.0 / 0.0
+     - 20.0 / 0.0
+     - 20.0 / 0.0
+   * - ``rst_n``, ``reg_rst_n``
+     - 2 in
+     - none
+     - 7.5 from the pin, hold not checked
+     - 7.5 from the pin, hold not checked
+     - 7.5 from the pin, hold not checked
+   * - ``mbist_mode``
+     - 1 in
+     - none
+     - 7.5 from the pin, hold not checked
+     - held at 1
+     - held at 0
+   * - ``test_mode``, ``scan_en``
+     - 2 in
+     - none
+     - held at 0
+     - held at 0
+     - held at 1
+   * - ``clk``, ``reg_clk`` periods
+     - 2 in
+     -
+     - 7.5 and 40 ns
+     - 7.5 and 40 ns
+     - 40 and 40 ns
+
+In every mode the setup uncertainty is 0.25 ns and the hold uncertainty 0.05 ns, with a 5% OCV derate on cells and nets. Inputs are driven by an ``sg13g2_buf_2`` and outputs load 20 fF. ``clk`` and ``reg_clk`` are asynchronous, and every path between them ends at a synchronizer or at a register that the handshake qualifies. Those paths are bounded to 7.5 ns without clock latency, with no hold check.
+
+Resets and first access
+-----------------------
+
+Both resets are low active, asserted asynchronously and released through a two-stage synchronizer in their own domain. Each must be held low for at least one full cycle of its clock. In ``test_mode`` the synchronizers are bypassed. "FROME-TIC interface" ("Resets") gives the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - First access after the release
+   * - ``rst_n`` alone
+     - Every ``clk`` register returns to its reset value, and ``out_valid`` falls at once. The kernel bank and the history keep their contents, but a bank or history write that meets the assertion can be lost or damage the one word being written. The active kernel is zero, so the output is the uncorrected sample until a kernel is loaded
+     - Sub-ADC words are taken from cycle 0, which ends with the third rising edge of ``clk`` after ``rst_n`` rises (the first in ``test_mode``), and ``out_valid`` rises in cycle 13. Reference words are ignored until the synchronizer has released. A register request is accepted in the first ``clk`` cycle after the release, and one made during the reset waits without ``reg_ack`` and is then performed. The LMS engine adapts only after the host has written ``KERNEL_INDEX``
+   * - ``reg_rst_n`` alone
+     - The register port front end returns to idle and ``reg_ack`` falls. An access that the ``clk`` side has already started completes there, and its acknowledge is discarded. The sample path is not disturbed
+     - A request raised in the first ``reg_clk`` cycle after the release is accepted normally, since the host holds it until ``reg_ack``. If the ``clk`` side still holds the acknowledge of the abandoned access, the new request waits until it falls
+   * - both
+     - As each alone
+     - As each alone
+
+Scan
+----
+
+The block is fully scanned, with clock gates held open through ``scan_en``. In shift, ``test_mode`` and ``scan_en`` are high, ``mbist_mode`` is low and both clock ports shift at 40 ns. ``test_mode`` also passes ``rst_n`` and ``reg_rst_n`` straight to the registers, so both must stay high through shift and capture unless a reset is wanted. Every chain stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Contents
+     - Flops
+     - Run, commit
+   * - 0, 1, 2
+     - ``clk``
+     - chain k of partitions 0, 1, 2 and 3 in that order
+     - 2,056 each (4 x 514)
+     - ``check-scan-shift``, 7a21119
+   * - 3
+     - ``clk``
+     - chain 3 of partitions 0 to 3
+     - 2,048 (4 x 512)
+     - ``check-scan-shift``, 7a21119
+   * - 4
+     - ``clk``
+     - the top's own ``clk`` registers
+     - 990
+     - ``check-scan-shift``, 7a21119
+   * - 5
+     - ``reg_clk``
+     - the register port front end
+     - 94
+     - ``check-scan-shift``, 7a21119
+
+A load takes as many shift cycles as the longest chain has flops. Every chain shifted end to end in simulation of the final netlists, and the shift timing is met at both levels (full sign-off, d214b47 and 7a21119).
+
+Memory BIST
+-----------
+
+March C- runs on all 16 macros at once, port A of every macro and then port B of the history macros, with 2,560 operations on each port. The plan ("Memory BIST") gives the sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Behaviour
+   * - Entry
+     - ``mbist_mode`` rises and stays high, with ``rst_n`` released and ``test_mode`` and ``scan_en`` low. The pin has its own synchronizer
+   * - Run time
+     - ``mbist_done`` rises on the 5,148th rising edge of ``clk``, counting the first edge that samples ``mbist_mode`` high as the first, about 38.6 us at 7.5 ns (counted from the RTL of ``ftic_mbist`` at 2d3ee06)
+   * - Done and fail
+     - ``mbist_fail`` is set with ``mbist_done`` if any macro failed, and is valid while ``mbist_done`` is high. ``STATUS[2]``, ``STATUS[3]`` and ``MBIST_FAIL`` (bit 4p+k for macro k of partition p) give the same over the register port
+   * - Exit
+     - Lowering ``mbist_mode`` clears ``mbist_done``, turns the macros' BIST enable off and then resumes functional access, a few cycles after the synchronizer sees the fall
+   * - Stopped run
+     - Lowering ``mbist_mode`` during a run takes the same exit. ``MBIST_FAIL`` keeps the result of the last completed run
+   * - During and after a run
+     - The sample path and ``out_valid`` keep running, host accesses to the bank, history and active kernel are refused and set ``STATUS[4]``, and the LMS engine drops every reference word. BIST overwrites the kernel bank and the history, so the host must reload the kernel sets and write ``KERNEL_INDEX`` before adaptation resumes
+
+Hand-off views
+--------------
+
+``make handoff`` (handoff.mk) writes the views of both levels from their final databases into build/handoff, and reads each one back in a plain session. ``HANDOFF_PHASE_DIR`` and ``HANDOFF_TOP_DIR`` point it at a saved layout. ``make handoff-bad`` checks that broken copies fail the same read-backs. The run record "Hand-off views of both levels" describes the run on the 7a21119 layouts, in which all 26 read-backs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it is made
+   * - ``final.gds``
+     - copied from the flow, with the four partitions merged into the top
+   * - ``frome_tic.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the top's final database
+   * - ``frome_tic_{slow,typ,fast}.lib``
+     - ``write_timing_model``, one corner a session, on the func constraints with the top's SPEF and the partition's Liberty of the same corner
+   * - ``final.v``, ``final_{slow,typ,fast}.spef``
+     - copied from the flow and its own extraction
+   * - ``frome_tic.MODE.CORNER.sdc``
+     - the constraints of each mode, with each port delay resolved to a number after the clock pin for that corner and layout, clocks propagated
+   * - ``ftic_phase`` views
+     - the same set for the partition, for timing the block from its netlists
+
+The views have known weaknesses:
+
+- ``write_timing_model`` sets the constraints' derates aside, so the timing views miss the 5% OCV inside the block and time their ports more optimistically than the netlist. The partition's fast view hides its hold miss at ``wrap_e_in``. Integration must add margin, or time the block from its netlists and SPEF.
+- The top's timing views give ``clk`` a ``min_clock_tree_path`` above its ``max_clock_tree_path``, because the two come from the top's own registers and from the partitions' clock pins, neither with the partitions' trees. Insertion and skew must be taken from the flat rows of "Clock", not from these arcs.
+- Both timing views list ``VDD`` and ``VSS`` as plain input pins.
+- The resolved SDC files hold for one layout and corner only.
+- The SPEF is the flow's extraction. Sign-off extracts afresh and reads the partition's setup slack differently.
+
+Open items
+----------
+
+The first six rows are on the pending list of sign-off, which also carries the top's mutant score as a tool item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run, commit
+   * - Partition setup, slow corner
+     - -0.444 ns on 10 endpoints, into the active kernel registers
+     - full sign-off of the partition, d214b47
+   * - Partition hold, fast corner
+     - -0.038 ns on 4 endpoints, ``wrap_e_in`` to the ``neighbours`` registers
+     - full sign-off of the partition, d214b47
+   * - Partition clock-pin slew, typical corner
+     - 159 ps against 150 ps on 7 of 2,054 pins
+     - full sign-off of the partition, d214b47
+   * - Partition slew at SRAM inputs, slow corner
+     - 10 pins over 0.60 ns, worst 0.78 ns (history ``A_DIN[14]``)
+     - full sign-off of the partition, d214b47
+   * - Top setup, slow corner
+     - -0.146 ns on one endpoint
+     - full sign-off of the top, 7a21119
+   * - Top fanout
+     - 16 against 8 at ``clkbuf_0_u_arbiter.rsp_clk``
+     - full sign-off of the top, 7a21119
+   * - Top DRC and LVS
+     - not judged, the run was stopped in DRC after 45 minutes
+     - full sign-off of the top, 7a21119
+   * - Flat setup across both levels
+     - -0.581 ns, in the partitions, 402 drivers unannotated
+     - ``make flat-timing``, 7a21119
+   * - Skew across both levels with every driver annotated
+     - over budget, see "Clock"
+     - clock-tree report of c9bcecf on the 7a21119 layouts
+   * - Strict antenna check
+     - 2 gates a partition over the limit of 200, worst 223.5, on the history macros' BIST address nets inside the partition
+     - run record "Strict antenna check on the layouts of 7a21119"
+   * - Timing views against the netlists
+     - optimistic, see "Hand-off views"
+     - ``make handoff``, 7a21119
+   * - Abstract at the chip level
+     - read and linked, but never used by a chip router for pin access
+     - ``make handoff``, 7a21119
+
+These were not checked, or rest on an estimate:
+
+- The kit ships every SRAM view at the slow, typical and fast corners, but its fast SRAM view is at -55 C while the cells' is at -40 C, and the fast sessions pair the two.
+- Scan capture (``test_mode`` high, ``scan_en`` low) has no mode of its own. Its paths between registers are those of ``func``, and the reset pins with the bypass on are timed in ``scan_shift`` only.
+- The IR drop is static, at the power of one workload, with ideal sources at the strap ends. The power of the whole block was last read at 1a2d0db.
+- The BIST run time is counted from the RTL, not measured on the layout.
+- The hand-off views were made from the saved 7a21119 layouts, not from the closing layout.
