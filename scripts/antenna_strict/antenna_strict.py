@@ -21,11 +21,10 @@ LIMIT = 200.0
 ALLOWED = 220.0  # cumulative metal ratio that may stand (Ant.b)
 THREADS = 2
 
-# The kit's deck finds a diode on a net wherever it is joined, and then judges
-# the net by Ant.e (20000). A driver that only a higher metal joins therefore
-# passes, which hides every net that crosses a partition's edge. The strict
-# copy judges every net by Ant.b, and lets a diode cancel only the layers that
-# are drawn once it is joined.
+# The kit's deck counts diffusion anywhere on a net as a diode and then judges
+# the net by Ant.e (20000), so a net whose driver only a higher metal joins
+# passes. The strict copy judges every net by Ant.b, and diffusion clears only
+# the layers from the one at which it is joined.
 EDITS = [
     (r"area\(d\) > 0\.16 \? 1 : 0", "0"),
     (r"\{ var =>", '{ "d" => diode, var =>'),
@@ -56,14 +55,14 @@ def write_deck(out):
 
 
 def run_deck(deck, gds, top, report, out):
-    klayout = shutil.which("klayout")
-    if not klayout:
+    program = shutil.which("klayout")
+    if not program:
         raise CheckError("no klayout on the path")
     if not gds.is_file():
         raise CheckError(f"no GDS {gds}")
     report.unlink(missing_ok=True)
     log = out / "klayout.log"
-    command = [klayout, "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={top}",
+    command = [program, "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={top}",
                "-rd", f"report={report}", "-rd", f"log={out / 'deck.log'}", "-rd", f"threads={THREADS}"]
     start = time.time()
     with open(log, "w") as channel:
@@ -150,6 +149,11 @@ def read_report(report, gds, top):
     return markers
 
 
+def near(box, other):
+    return (box[0] <= other[2] + GAP and box[2] >= other[0] - GAP
+            and box[1] <= other[3] + GAP and box[3] >= other[1] - GAP)
+
+
 # Markers of the same input on every layer above the first one over the limit
 # are merged, and so are the gates of one cell input, which carry the same
 # ratios.
@@ -158,12 +162,11 @@ def violations(markers):
     for marker in sorted(markers, key=lambda marker: marker["box"]):
         signature = tuple(sorted((name, round(value, 6)) for name, value in marker["values"].items()
                                  if not name.startswith("sum_")))
-        left, bottom, right, upper = marker["box"]
+        box = marker["box"]
         for group in groups:
-            gl, gb, gr, gu = group["box"]
-            if (group["signature"] == signature and left <= gr + GAP and right >= gl - GAP
-                    and bottom <= gu + GAP and upper >= gb - GAP):
-                group["box"] = (min(gl, left), min(gb, bottom), max(gr, right), max(gu, upper))
+            if group["signature"] == signature and near(box, group["box"]):
+                group["box"] = (min(group["box"][0], box[0]), min(group["box"][1], box[1]),
+                                max(group["box"][2], box[2]), max(group["box"][3], box[3]))
                 group["rules"].add(marker["rule"])
                 for name, value in marker["values"].items():
                     group["values"][name] = max(value, group["values"].get(name, value))
@@ -237,7 +240,7 @@ def name_gates(found, database, block_databases, out):
         violation["name"] = gate_name(hits)
         blocks = [hit for hit in hits if hit[0] == "block"]
         if blocks:
-            kind, instance, master, x, y = blocks[0]
+            _, instance, master, x, y = blocks[0]
             violation["name"] = f"in {instance} ({master})"
             inner.setdefault(master, []).append((violation, instance, float(x), float(y)))
     for master, entries in inner.items():
@@ -287,6 +290,8 @@ def main():
 
         found = violations(read_report(report, gds, args.top))
         if args.db and found:
+            if any("=" not in entry for entry in args.block_db):
+                raise CheckError("--block-db takes MASTER=DB")
             block_databases = dict(entry.split("=", 1) for entry in args.block_db)
             name_gates(found, args.db, block_databases, out)
         failed = [violation for violation in found if violation["fails"]]
