@@ -1,7 +1,6 @@
 import os
 import pya
 
-# Run as: klayout -b -r make_bad.py -rd output=FILE.gds
 kit_gds = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"
 TOP = "antenna_bad"
 WIRE_LENGTH = 400.0  # um of Metal2, a ratio near 500 on an inv_1 input
