@@ -87,3 +87,29 @@ flat-timing-bad:
 			|| { echo "no failure '$$failure'"; exit 1; }; \
 	done < $(FLAT_BAD)/expected_failures; \
 	echo "flat timing and clock tree report failed on the dropped nets as expected"
+
+# STRICT ANTENNAS
+# Sign-off's antenna check sees a partition only as its abstract. The kit's
+# deck, made stricter at run time, judges the top's GDS with the partitions in
+# it, in about ten minutes.
+CHECK_TOP_GDS ?= build/frome_tic/final.gds
+
+.PHONY: check-antenna-strict check-antenna-strict-bad
+check-antenna-strict:
+	@python3 scripts/antenna_strict/antenna_strict.py --gds $(CHECK_TOP_GDS) --top frome_tic \
+		--db $(CHECK_TOP_DB) --block-db ftic_phase=$(CHECK_PHASE_DB) --out $(CHECKS_DIR)/antenna_strict
+
+# Inverter inputs on long Metal2 wires, drawn at run time. Six have no diode
+# below the layer that joins their driver and must fail, among them three that
+# the kit's deck passes. One with a diode passes and one at a ratio of 210 stands.
+check-antenna-strict-bad:
+	@mkdir -p $(CHECKS_DIR)/antenna_strict_bad; \
+	klayout -b -r tests/cases/own_checks/antenna_strict/make_bad.py \
+		-rd output=$(abspath $(CHECKS_DIR)/antenna_strict_bad/antenna_bad.gds) >/dev/null || exit 1; \
+	python3 scripts/antenna_strict/antenna_strict.py --gds $(CHECKS_DIR)/antenna_strict_bad/antenna_bad.gds \
+		--top antenna_bad --out $(CHECKS_DIR)/antenna_strict_bad \
+		&& { echo "unprotected gates passed the strict antenna check"; exit 1; }; \
+	grep -v '^deck\|^strict' $(CHECKS_DIR)/antenna_strict_bad/report.txt \
+		| diff - tests/cases/own_checks/antenna_strict/expected \
+		|| { echo "the strict antenna check did not fail on exactly the six unprotected inputs"; exit 1; }; \
+	echo "strict antenna check failed on the six unprotected inputs as expected"
