@@ -38,6 +38,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 puts "eco: start, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+# Buffers added here are sized on estimated wires, and their nets are routed
+# only afterwards. On the partition's last round a fanout buffer of the
+# smallest size came to drive 1,200 um across the SRAM column, with 1.4 ns of
+# slew, and took setup from +0.02 to -0.48 ns once extracted. The two
+# smallest buffers are barred in these rounds.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 20 -cap_margin 20
 
 # The moves that rebuild a net (buffering, buffer removal, cloning) take the
@@ -61,29 +67,32 @@ repair_timing -hold -hold_margin $hold_margin
 puts "eco: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # HOLD LEFTOVERS
-# repair_timing -hold gives up on some endpoints (RSZ-0064). Each of them
-# gets a delay cell in front of its pin, provided its setup slack can take
-# it. The endpoints are listed first, since a timing query in between
-# invalidates the path list.
+# repair_timing -hold gives up on some endpoints (RSZ-0064), among them the
+# wrap feedthrough's capture registers at -0.11 to -0.08 ns. Each endpoint
+# under the hold margin gets a delay cell in front of its pin, provided its
+# setup slack can take it, and a second one if it is still short. The
+# endpoints are listed first, since a timing query in between invalidates the
+# path list.
 set hold_mend_cell sg13g2_dlygate4sd1_1
 set hold_mend_setup_room 0.45       ;# ns, the cell's slow delay and a margin
-set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
-  get_full_name [get_property $path endpoint]
-}]
 set mended 0
-foreach name $endpoints {
-  set pin [get_pins $name]
-  if { [get_property $pin slack_max] < $hold_mend_setup_room } {
-    continue
+for {set pass 0} {$pass < 2} {incr pass} {
+  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
+    -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    if { [get_property $pin slack_max] < $hold_mend_setup_room } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $hold_mend_cell -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list $name] -location [list [microns $x] [microns $y]] \
+      -buffer_name hold_mend -net_name hold_mend_net
+    incr mended
   }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $hold_mend_cell -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins [list $name] -location [list [microns $x] [microns $y]] \
-    -buffer_name hold_mend -net_name hold_mend_net
-  incr mended
 }
-puts "eco: $mended hold endpoints mended"
+puts "eco: $mended hold mends"
 detailed_placement
 
 # Every net of an instance that is new, gone, resized or moved loses its
