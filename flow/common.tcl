@@ -503,6 +503,37 @@ proc clone_clock_gates {master_name max_sinks max_span region_of} {
   return $clones
 }
 
+# USEFUL SKEW
+# A register whose setup slack is under the window, and whose own paths keep
+# the room, gets a delay cell in front of its clock pin.
+proc delay_capture_clocks {window room cell} {
+  set endpoints [lmap path [find_timing_paths -path_delay max -slack_max $window -group_path_count 500 \
+    -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
+  set clocks {}
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" || [get_property $pin lib_pin_name] != "D" } {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set clock [get_pins -quiet -of_objects $inst -filter "lib_pin_name == CLK"]
+    if { $clock == "" } {
+      continue
+    }
+    set out [find_timing_paths -from $inst -path_delay max -group_path_count 1]
+    if { $out != "" && [get_property $out slack] >= $room } {
+      lappend clocks [get_full_name $clock]
+    }
+  }
+  foreach name [lsort -unique $clocks] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
+      -load_pins [list $name] -location [list [microns $x] [microns $y]] -buffer_name clock_skew
+  }
+  return [llength [lsort -unique $clocks]]
+}
+
 # GCELL USAGE
 # Capacity and usage of every gcell on the routing layers after a global
 # route, one line each (layer, x and y of its corner in dbu), for the map.

@@ -29,7 +29,14 @@ set reports $::env(LEVEL_DIR)/reports
 # REPAIR
 # Long nets that go around the SRAM column or over it read far worse once
 # extracted than at global route, so the repairs run once more on the
-# extracted parasitics of the routed design, in two rounds.
+# extracted parasitics of the routed design, in rounds. A net whose driver
+# is resized loses its extracted parasitics and is estimated from placement,
+# which reads a wire round the column as a straight one. On the partition a
+# round's repair read +0.02 to +0.06 ns where the next extraction read -0.13
+# to -0.48 ns, so setup is repaired here to a margin of that size.
+if { ![info exists eco_setup_margin] } {
+  set eco_setup_margin $setup_margin
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
@@ -42,8 +49,10 @@ puts "eco: start, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [
 # only afterwards. On the partition's last round a fanout buffer of the
 # smallest size came to drive 1,200 um across the SRAM column, with 1.4 ns of
 # slew, and took setup from +0.02 to -0.48 ns once extracted. The two
-# smallest buffers are barred in these rounds.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# smallest buffers are barred in these rounds, and the delay cells, which
+# the resizer otherwise takes as the next smallest, until hold repair.
+set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $small_buffers
 repair_design -slew_margin 20 -cap_margin 20
 
 # The moves that rebuild a net (buffering, buffer removal, cloning) take the
@@ -54,45 +63,44 @@ repair_design -slew_margin 20 -cap_margin 20
 # other nets followed once it was held. The round then repairs setup again
 # by sizing and pin swaps alone, and says so. Any other error stops it.
 utl::teeStringBegin
-set failed [catch {repair_setup $setup_margin} message]
+set failed [catch {repair_setup $eco_setup_margin} message]
 set log [utl::teeStringEnd]
 if { $failed } {
   if { ![regexp {RSZ-0074\] [^\n]*} $log reason] } {
     error "setup repair failed: $message"
   }
   puts "eco: setup repair again by sizing and pin swaps, after $reason"
-  repair_setup $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+  repair_setup $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
+unset_dont_use $small_buffers
 repair_timing -hold -hold_margin $hold_margin
 puts "eco: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # HOLD LEFTOVERS
 # repair_timing -hold gives up on some endpoints (RSZ-0064), among them the
-# wrap feedthrough's capture registers at -0.11 to -0.08 ns. Each endpoint
-# under the hold margin gets a delay cell in front of its pin, provided its
-# setup slack can take it, and a second one if it is still short. The
-# endpoints are listed first, since a timing query in between invalidates the
-# path list.
+# wrap feedthrough's capture registers at -0.11 to -0.08 ns. Each of them
+# gets a delay cell in front of its pin, provided its setup slack can take
+# it. A second cell in the same round took the wrap registers to -0.21 ns of
+# setup once extracted. The endpoints are listed first, since a timing query
+# in between invalidates the path list.
 set hold_mend_cell sg13g2_dlygate4sd1_1
 set hold_mend_setup_room 0.45       ;# ns, the cell's slow delay and a margin
+set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 \
+  -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
 set mended 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
-    -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
-  foreach name $endpoints {
-    set pin [get_pins $name]
-    if { [get_property $pin slack_max] < $hold_mend_setup_room } {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $hold_mend_cell -net [get_full_name [get_nets -of_objects $pin]] \
-      -load_pins [list $name] -location [list [microns $x] [microns $y]] \
-      -buffer_name hold_mend -net_name hold_mend_net
-    incr mended
+foreach name $endpoints {
+  set pin [get_pins $name]
+  if { [get_property $pin slack_max] < $hold_mend_setup_room } {
+    continue
   }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $hold_mend_cell -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins [list $name] -location [list [microns $x] [microns $y]] \
+    -buffer_name hold_mend -net_name hold_mend_net
+  incr mended
 }
-puts "eco: $mended hold mends"
+puts "eco: $mended hold endpoints mended"
 detailed_placement
 
 # Every net of an instance that is new, gone, resized or moved loses its

@@ -50,6 +50,26 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
 }
 
+# USEFUL SKEW
+# The kernel MAC's partial-product registers end paths of about 6.5 ns from
+# the regressor registers and start paths with 3 ns or more to spare. With
+# the regions balanced, the longest of them missed setup by up to 0.29 ns
+# once extracted, where sizing had nothing left to give. Those still short
+# after repair get a later clock, one buffer at a time, so that they stay
+# within the tree's own spread.
+for {set pass 0} {$pass < 2} {incr pass} {
+  global_route -start_incremental
+  set delayed [delay_capture_clocks $useful_skew_window $useful_skew_room $useful_skew_cell]
+  puts "useful skew, pass $pass: $delayed registers"
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if { $delayed == 0 } {
+    break
+  }
+}
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations $antenna_iterations
 global_connect

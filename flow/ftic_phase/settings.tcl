@@ -62,12 +62,16 @@ set cts_buffer_distance 200
 set skew_window 0.30               ;# trimmed to, against the budget below
 set skew_trim_buffer sg13g2_buf_4
 set skew_trim_step 0.2            ;# ns that one trim buffer can add
+set useful_skew_window 0.0         ;# ns of setup slack on the global route, after repair
+set useful_skew_room 1.0           ;# ns left on the paths that the register starts
+set useful_skew_cell sg13g2_buf_4      ;# about 0.1 ns at the slow corner
 set insertion_budget 2.0
 set skew_budget 0.35
 
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
+set eco_setup_margin 0.30         ;# on extracted parasitics, where resized nets are estimated
 
 # ROUTE
 set antenna_iterations 5
