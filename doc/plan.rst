@@ -265,11 +265,14 @@ Clocking
 
 The top's own registers are balanced to the arrival at the partitions' registers, so the port budgets of both levels count from nearly the same mean arrival. Registered hops between partitions have their hold padded at the fast corner against up to 0.8 ns of skew. ``reg_clk`` has a tree of its own in the south band.
 
-Inside a partition, no clock wire crosses the macro column from south to north, since Metal4 is closed over the SRAMs and Metal5 runs east to west. Branches that meet the column go round it through the side strips, which placement parasitics do not see: on the routed partition of commit 1a2d0db they read the registers' clock 0.97 ns early on average, and 0.66 to 1.35 ns early from register to register. The tree is therefore built in three steps (runs/ftic_phase_third_route.rst):
+Inside a partition, no clock wire crosses the macro column from south to north, since Metal4 is closed over the SRAMs and Metal5 runs east to west. The tree builder roots its own H-tree at the centre of the sinks, which lies inside the column, so its root buffer landed in the kernel channel and its branches circled the column through the side strips, where placement parasitics do not see them. The flow therefore places the trunk itself (runs/ftic_phase_clock_trunk.rst):
 
-- Each clock gate of the RTL serves 32 to 64 registers spread over the partition. The flow clones every gate beside its registers, at most 8 to a clone, so that the clones are sinks of the registers' tree like any cluster.
-- The tree builder balances the registers and clocks the SRAMs early, as their read path wants.
-- The skew trim delays early leaves on a global route of the whole design, made afresh after each pass. The top trims its own registers and balances them against the partitions' views in the same way.
+- A root buffer at the clock pin drives a run of buffers west and one east along the south band, each turning north up its side strip to the datapath.
+- The registers ring the column, and each belongs to one of ten regions that hold no macro: the south band, the datapath and the lower and upper halves of each strip, each split at the axis, and the two channels. Each region has a tap buffer at the centre of its sinks, fed from the nearest trunk buffer, and the tree builder serves each region from its tap.
+- Each clock gate of the RTL serves 32 to 64 registers spread over the partition. The flow clones every gate beside its registers, at most 8 to a clone, within one region and 60 um, so that the clones are sinks of the regions' trees like any cluster.
+- The regions' mean arrivals are balanced on a global route by buffers in front of the early taps, and the skew trim then delays early leaves on a global route made afresh after each pass. The SRAMs are clocked early, as their read path wants.
+
+The top trims its own registers and balances them against the partitions' views in the same way, and clones its clock gates as the partition does.
 
 Power
 -----
