@@ -204,3 +204,58 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - not judged
      - not read
      - second_full_pass.rst
+   * - clock trunk, first variant: buffers 200 um apart, clones split by count
+     - ftic_phase
+     - 0278317 less its last edits
+     - clock tree
+     - -0.010 (clock tree)
+     - -0.014
+     - -0.022
+     - not run
+     - not run
+     - not read
+     - ftic_phase_clock_trunk.rst
+   * - clock trunk and regions, clones within 60 um, SRAM input buffers
+     - ftic_phase
+     - 0278317, 8199b1b
+     - GDS and views
+     - -0.483
+     - -1.265
+     - -0.038
+     - 0
+     - 0 (router)
+     - not read
+     - ftic_phase_clock_trunk.rst
+   * - top's last ECO round of 7a21119 replayed: setup repair after RSZ-0074
+     - frome_tic
+     - 7a21119 database, flow of 8199b1b
+     - ECO round
+     - -0.046 (after repair, estimated)
+     - not read
+     - +0.051
+     - not run
+     - 0 (router)
+     - not read
+     - ftic_phase_clock_trunk.rst
+   * - partition's last ECO round replayed: small buffers barred, delay cells barred, 0.30 ns margin
+     - ftic_phase
+     - eco_second of 0278317, flow edits up to d475ab2
+     - ECO round, extracted
+     - -0.963, -0.317, -0.213
+     - -3.418, -0.932, -0.958
+     - -0.048, not read, -0.087
+     - not run
+     - 0 (router)
+     - not read
+     - ftic_phase_clock_trunk.rst
+   * - useful skew at global route
+     - ftic_phase
+     - cts of 0278317, flow of d475ab2
+     - global route
+     - -0.076
+     - -0.208
+     - -0.159 (slow corner)
+     - 0
+     - not run
+     - not read
+     - ftic_phase_clock_trunk.rst
