@@ -43,3 +43,51 @@ Judged at the clock-tree stage and on the global route
      - 667,725
 
 The first variant of the trunk (buffers 200 um apart, clones split by count only) read 2.85 ns of insertion on the global route, with the late tail on one history clone at 1.01 ns of slew, and trimmed 987 buffers. Wider buffer spacing and clones within 60 um took it to the figures above.
+
+Routed on the new tree (0278317 and 8199b1b)
+--------------------------------------------
+
+The partition went on to GDS with the ECO of 8199b1b. Extraction after detailed route read setup -0.267 ns at the slow corner, against -0.566 ns on the old tree, and the slow clock came out at 1.87 ns of insertion and 0.40 ns of skew (SRAM clock pins included), with the registers balanced within 0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup, slow (ns)
+     - Hold (ns)
+   * - route, extracted
+     - -0.267
+     - -0.033
+   * - first ECO round, after repair (estimated)
+     - +0.051
+     - -0.120
+   * - first ECO round, extracted
+     - -0.129
+     - -0.112
+   * - second ECO round, after repair
+     - +0.056
+     - -0.112
+   * - second ECO round, extracted
+     - -0.301
+     - -0.082
+   * - third ECO round, after repair
+     - +0.022
+     - -0.082
+   * - final, extracted
+     - -0.483
+     - -0.038 (fast)
+
+Why the ECO rounds diverge
+--------------------------
+
+Each round read the extracted parasitics, repaired setup to its margin and then found the next extraction 0.18 to 0.50 ns worse. Two causes were found by replaying the last round on the database of its predecessor:
+
+- **A fanout buffer of the smallest size.** The antenna repair of the second round hung six diodes on the net from ``upd_w_out_data[37]`` across the SRAM column to its west-edge output buffer, which took its fanout over 8. The third round's ``repair_design`` split the net with an ``sg13g2_buf_1`` next to the driver, which came to drive 1,200 um of routed wire with 1.43 ns of slew, and the path read -0.483 ns. With ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred, the resizer took a delay cell as the next smallest buffer (-0.963 ns), so the ECO now bars the delay cells as well until hold repair.
+- **Resized nets are estimated.** A net whose driver is resized loses its extracted parasitics, and the resizer estimates it from placement, which reads a wire round the column as a straight one. The kernel MAC paths read +0.02 ns after repair and -0.32 ns extracted. The ECO rounds of the partition now repair setup to a margin of 0.30 ns, and the replay then read -0.21 ns.
+
+The replays also showed that a second hold delay cell in the same round on the wrap feedthrough's capture registers (``neighbours``) costs them their setup (-0.21 ns), so each round still adds one cell at most.
+
+The setup repair on the top
+---------------------------
+
+The top's last round of 7a21119 stopped its setup repair with RSZ-0074 and went on without it. The net was ``_00585_``, driven by ``_05689_`` in the south band at the east end. Its load ``hold5591`` has its A pin at y 35.43 to 36.10 um, across the gcell edge at 36.0 um: the global route reaches the pin from the lower gcell, and the resizer looks for it in the upper one. Neither a fresh global route, nor placement as the parasitics source, nor holding the net out of repair took the error away, since the next net (``net4833``, driven by an earlier rebuffer cell) failed in the same way, and the repair without an incremental route crashed. The ECO now runs the setup repair again by sizing and pin swaps alone when RSZ-0074 stops it, and logs the net. On the replayed round this took setup from -0.494 ns to -0.046 ns, where the skipped repair had left -0.146 ns.
