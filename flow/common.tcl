@@ -503,6 +503,44 @@ proc clone_clock_gates {master_name max_sinks max_span region_of} {
   return $clones
 }
 
+# CLOCK FANOUT
+# The tree builder can leave a register tree's root buffer driving far more
+# sinks than the fanout limit (32 in a strip region of the partition). Every
+# clock buffer with more than max loads gets a buffer for each compact group
+# of at most max of its loads.
+proc split_clock_fanout {max buffer} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if { $driver == "" || [llength $loads] <= $max
+         || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    foreach group [split_sinks $loads $max [dbu 100000.0]] {
+      set names [lmap sink $group {string cat [[[lindex $sink 0] getInst] getName] / [[[lindex $sink 0] getMTerm] getName]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $names \
+        -location [list [microns $x] [microns $y]] -buffer_name clock_split
+      incr added
+    }
+  }
+  return $added
+}
+
 # USEFUL SKEW
 # A register whose setup slack is under the window, and whose own paths keep
 # the room, gets a delay cell in front of its clock pin.

@@ -79,12 +79,13 @@ puts "eco: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3
 # HOLD LEFTOVERS
 # repair_timing -hold gives up on some endpoints (RSZ-0064), among them the
 # wrap feedthrough's capture registers at -0.11 to -0.08 ns. Each of them
-# gets a delay cell in front of its pin, provided its setup slack can take
-# it. A second cell in the same round took the wrap registers to -0.21 ns of
-# setup once extracted. The endpoints are listed first, since a timing query
-# in between invalidates the path list.
-set hold_mend_cell sg13g2_dlygate4sd1_1
-set hold_mend_setup_room 0.45       ;# ns, the cell's slow delay and a margin
+# gets a buffer in front of its pin, provided its setup slack can take it.
+# A delay cell there cost the wrap registers 0.6 ns at the slow corner for
+# about 0.1 ns at the fast one, and left them 0.09 ns short of setup once
+# extracted, so the smallest buffer serves instead. The endpoints are listed
+# first, since a timing query in between invalidates the path list.
+set hold_mend_cell sg13g2_buf_1
+set hold_mend_setup_room 0.25       ;# ns, the cell's slow delay and a margin
 set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 \
   -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
 set mended 0

@@ -88,6 +88,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts_root_buffer 
   -sink_clustering_max_diameter $cts_cluster_diameter -macro_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
+puts "clock fanout splits: [split_clock_fanout $cts_cluster_size sg13g2_buf_8]"
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree $::env(LEVEL_DIR)/reports/cts_clock_untrimmed.txt $insertion_budget $skew_budget
@@ -97,7 +98,7 @@ report_clock_tree $::env(LEVEL_DIR)/reports/cts_clock_untrimmed.txt $insertion_b
 # pass the wrap register came out 0.37 ns ahead of the other registers once
 # extracted. As in the partition, the trim reads the tree on a global route
 # of the whole design, made afresh after each pass.
-set skew_trim_passes 3
+set skew_trim_passes 6                ;# three left 126 buffers still to add, and 0.54 ns of port skew
 set skew_route_window 0.25          ;# ns, on global-route parasitics
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {

@@ -40,7 +40,7 @@ set trunk_buffer sg13g2_buf_16
 set pin_buffer sg13g2_buf_16       ;# drives a partition's clock pin
 set trunk_spacing 400.0
 set trunk_depth 50.0               ;# the H runs this far above the core's south edge
-set gate_sinks 8
+set gate_sinks 4                   ;# sg13g2_slgcp_1 drove 8 registers with up to 0.23 ns of slew
 set gate_span 60.0                 ;# um, across a clock-gate clone's registers
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16

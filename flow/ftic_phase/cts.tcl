@@ -242,6 +242,7 @@ clock_tree_synthesis -clk_nets [join $tap_nets " "] -root_buf $cts_root_buffer -
   -macro_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
+puts "clock fanout splits: [split_clock_fanout $cts_cluster_size sg13g2_buf_8]"
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree $::env(LEVEL_DIR)/reports/cts_clock_untrimmed.txt $insertion_budget $skew_budget

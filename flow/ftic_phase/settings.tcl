@@ -45,7 +45,7 @@ set pin_band 10.0                 ;# open rows along an SRAM pin edge in a chann
 
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8, clock nets included.
-set gate_sinks 8
+set gate_sinks 4                   ;# sg13g2_slgcp_1 drove 8 registers with up to 0.23 ns of slew
 set gate_span 60.0                 ;# um, across a clock-gate clone's registers
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_16
