@@ -322,9 +322,9 @@ signoff: phase top
 	$(SIGNOFF_FULL) signoff/ftic_phase.toml || status=1; \
 	$(SIGNOFF_FULL) signoff/frome_tic.toml || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory -f checks.mk check-scan-shift check-reset-x \
+	$(MAKE) -k --no-print-directory -f checks.mk check-scan-shift check-reset-x \
 		check-antenna-strict check-antenna-strict-bad || status=1; \
-	$(MAKE) --no-print-directory -f checks.mk flat-timing clock-tree-report flat-timing-bad \
+	$(MAKE) -k --no-print-directory -f checks.mk flat-timing clock-tree-report flat-timing-bad \
 		CHECK_PHASE_SPEF='build/ftic_phase/final_{corner}.spef' \
 		CHECK_TOP_SPEF='build/frome_tic/final_{corner}.spef' || status=1; \
 	exit $$status
