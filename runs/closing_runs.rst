@@ -1,0 +1,59 @@
+Closing runs
+============
+
+Each closing run is ``make signoff`` on 8 threads in a fresh clone with an empty build folder: both levels from RTL to GDS, the full sign-off of each, then the own checks.
+
+First closing run (d475ab2)
+---------------------------
+
+The clone of commit d475ab2 ran from 01:33 to 02:50, 77 minutes in all: 32 for the partition to GDS and views, 16 for the top, about 20 for the two sign-offs (the top's DRC took 11 minutes, with ``patience = 4``) and 9 for the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ftic_phase
+     - frome_tic
+   * - Verdict
+     - SIGNOFF FAIL: 25 passed, record failed, slack, clocks and electrical open
+     - SIGNOFF FAIL: 25 passed, slack, clocks, electrical and record failed, levels open
+   * - Setup, slow (ns)
+     - -0.086 on 2 endpoints (``wrap_e_in`` to ``neighbours``)
+     - +0.003
+   * - Hold, fast (ns)
+     - +0.036
+     - +0.068
+   * - Clock-pin slew, typical
+     - 220.5 ps on 268 of 2,054 pins
+     - 168.7 ps on 56 of 1,084 pins
+   * - Fanout
+     - 32 and 16 at two register-tree roots of strip regions
+     - met
+   * - Port skew, slow (ns)
+     - 0.156
+     - 0.544 (limit 0.5)
+   * - Cell area (um2) and utilization
+     - 356,613 and 69.5%
+     - 173,979
+   * - Power (mW) and static IR drop
+     - 38.38, 0.081%
+     - 165.66 for the whole block, 1.08%
+   * - DRC, LVS
+     - clean
+     - clean
+
+The top's slack and electrical checks failed only because their pending rows had nothing left under them, and the top's mutant check passed in this run, with survivor 13 set aside. The record check failed at both levels, as every main figure moved from the recorded run of d214b47.
+
+The own checks on the same databases:
+
+- Floorplan: PASS (52.5%). Scan shift: PASS, 4 chains in the partition and 6 at the top. Four-state reset: PASS.
+- Strict antenna check of the top's GDS: PASS, with 4 inputs at a ratio of 200.6 (one buffer input in each partition), which may stand. The SRAM input buffers removed the BIST address and write-data nets that had read up to 223.5 on the layouts of 7a21119. The drawn bad input failed as it must.
+- Flat timing: FAIL, setup -0.284 ns on 31 endpoints at the slow corner in ``func`` and ``mbist``, 27 of them at the top (``ref_valid`` to ``u_lms.aged_arrival``), and one in each partition. Hold met at both corners in every mode (+0.052 ns fast). Every driver was annotated.
+- The make target stopped after the flat timing failed, so the clock-tree report and the flat timing's bad input were run by hand on the same databases: skew across both levels 0.993 ns at the slow corner (limit 0.8), with the top's registers spread from 2.38 to 3.38 ns and the partitions' from 2.72 to 3.27 ns; 0.531 ns at the fast corner; insertion 3.377 and 1.587 ns. The bad input failed on the dropped nets as it must. The Makefile now runs the own checks with ``-k`` (78eab5d).
+
+What it decided:
+
+- Every clock pin over the slew limit in the partition sits behind a clock-gate clone of 8 registers, whose ``sg13g2_slgcp_1`` drives them with up to 0.23 ns at the typical corner. Clones now take 4 registers at most.
+- The tree builder left the register-tree root of the east and west upper strip regions driving 32 and 16 sinks. Clock buffers over the fanout limit are now split after the tree, before the regions are balanced.
+- The top's three trim passes still had 126 buffers to add, which left the top's registers spread over 1.0 ns and 0.54 ns of port skew. The top now trims in six passes.
+- The hold delay cells on the wrap registers cost them 0.6 ns at the slow corner for about 0.1 ns at the fast one. Hold leftovers are now mended with the smallest buffer.
