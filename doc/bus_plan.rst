@@ -109,3 +109,80 @@ The partition's floorplan script places the pins, and ``build/ftic_phase/floorpl
      - x 438.2 to 578.4
 
 The south-edge pins are all on Metal2, where the table above allowed Metal2 and Metal4.
+
+As routed
+---------
+
+The closing run (commit 25857b7) routed the top on the partition of the same commit. ``scripts/bus_report.tcl`` reads the top's final database and sorts every net that reaches a partition pin by the bus of its first partition pin. The length is the sum of the routed segments, vias excluded. A net of at most 45 um is a straight channel crossing, 40 um of channel and the reach of the two pins.
+
+.. code-block:: sh
+
+   TOP_DB=/var/cache/frome_tic/closing2/build/frome_tic/final.odb openroad -no_init -exit scripts/bus_report.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Nets
+     - Within 45 um
+     - Mean (um)
+     - Longest (um)
+     - Layers
+   * - Sample chain (``smp_``)
+     - 50
+     - 50
+     - 33.2
+     - 44.4
+     - Metal2, Metal3
+   * - Wrap-around (``wrap_``)
+     - 50
+     - 13
+     - 39.9
+     - 91.8
+     - Metal2 to Metal5
+   * - Output chain (``out_``)
+     - 320
+     - 253
+     - 57.9
+     - 303.7
+     - Metal2 to Metal5
+   * - Update bus (``upd_``)
+     - 405
+     - 266
+     - 55.1
+     - 819.8
+     - Metal2 to Metal5
+   * - Response bus (``rsp_``)
+     - 325
+     - 310
+     - 38.2
+     - 383.8
+     - Metal2 to Metal5
+   * - South-edge controls and BIST fail bits
+     - 70
+     - 6
+     - 1,197.4
+     - 2,360.8
+     - Metal2 to Metal5
+   * - Scan chains
+     - 20
+     - 0
+     - 1,117.8
+     - 1,281.8
+     - Metal2 to Metal5
+   * - Sub-ADC words (``adc_data``)
+     - 56
+     - 56
+     - 29.7
+     - 34.0
+     - Metal2
+   * - Clock (``clk``)
+     - 4
+     - 4
+     - 21.7
+     - 23.4
+     - Metal2, Metal3
+
+The counts of the five buses between partitions also hold partition 0's west ends (tie nets of 5.5 to 13.5 um, and open outputs with no wire) and the nets between partition 3 and the east end. The 690 nets that cross a channel are 41.2 to 54.2 um long, so none makes a detour. 585 of them are within 45 um, and the rest are at most 13 um longer. About two in three crossings of the Metal3 buses add a short Metal2 segment to the Metal3 wire. Every wrap-around crossing leaves Metal5 in the channel, 29 of the 30 for Metal3 or Metal4, and 28 of them are over 45 um.
+
+The long nets are those that do not cross a channel. The south-edge controls and BIST fail bits run along the south band between the top's registers and the partitions' south pins, from 1,074 to 1,815 um for a net that serves two partitions and 2,328 and 2,361 um for ``mbist_addr[6]`` and ``mbist_addr[7]``, which serve three. The scan links between neighbouring partitions follow the south band for 1,046 to 1,079 um, about one partition pitch, and the chain ends reach the south-edge pins over 1,023 to 1,282 um. At the east end, the output chain reaches the combiner over up to 303.7 um (mean 149.7 um), the update bus leaves the arbiter over up to 819.8 um (mean 143.6 um), and the response bus reaches the response register over up to 383.8 um.
