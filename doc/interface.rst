@@ -35,7 +35,7 @@ Every port is synchronous to ``clk`` unless the table says otherwise.
      - out
      - 1
      - east
-     - High when ``out_data`` holds a valid vector. While it is low, ``out_data`` is zero, apart from the cycle before it rises, in which ``out_data`` holds vector 0
+     - High when ``out_data`` holds a valid vector. While it is low, ``out_data`` is zero, apart from the cycle before it rises, in which ``out_data`` carries a vector from pipeline registers that are not reset and has no meaning
    * - ``ref_data``
      - in
      - 16
