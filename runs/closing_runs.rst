@@ -57,3 +57,51 @@ What it decided:
 - The tree builder left the register-tree root of the east and west upper strip regions driving 32 and 16 sinks. Clock buffers over the fanout limit are now split after the tree, before the regions are balanced.
 - The top's three trim passes still had 126 buffers to add, which left the top's registers spread over 1.0 ns and 0.54 ns of port skew. The top now trims in six passes.
 - The hold delay cells on the wrap registers cost them 0.6 ns at the slow corner for about 0.1 ns at the fast one. Hold leftovers are now mended with the smallest buffer.
+
+Second closing run (25857b7): release 1.0
+-----------------------------------------
+
+The clone of commit 25857b7 ran from 02:44, with the changes that the first run decided. The partition took 74 minutes to GDS and views, as its ECO rounds rerouted more nets (1,803, 719 and 655), and the top 27. The bench change of 0e9142a and the pending rows were pulled into the clone after the layout stages, before the record runs; neither is an input of any layout stage. The Makefile of the clone predates the ``-k`` change, so the own checks after a failing one were run by hand on the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ftic_phase
+     - frome_tic
+   * - Verdict (``make signoff``)
+     - SIGNOFF FAIL: 25 passed, record failed, slack, clocks and electrical open
+     - SIGNOFF FAIL: 24 passed, gatesim failed, slack and electrical failed on stale pending rows, record failed, mutants and levels open
+   * - Verdict (``--record`` run, final pending list)
+     - SIGNOFF OPEN: 25 passed, slack, clocks and electrical open
+     - TOP_RECORD_VERDICT
+   * - Setup, slow (ns)
+     - -0.168 on 4 endpoints
+     - +0.148
+   * - Hold, fast (ns)
+     - +0.043
+     - +0.064
+   * - Clock-pin slew, typical
+     - 159.7 ps on 12 of 2,054 pins
+     - met
+   * - Fanout, slew and capacitance
+     - fanout met, 4 slew overs on the kernel macros' ``A_BIST_WEN`` (0.641 ns, limit 0.595)
+     - met
+   * - Port skew and clock skew, slow (ns)
+     - 0.34 (clock skew)
+     - 0.394 and 0.703
+   * - Cell area (um2) and utilization
+     - 360,008 and 69.9%
+     - 182,812
+   * - Power (mW) and static IR drop
+     - 38.82, 0.079%
+     - 168.48 for the whole block, 0.88%
+   * - DRC, LVS
+     - clean
+     - clean (DRC in 16 minutes)
+
+Against the first closing run, the clones of 4 registers took the partition's clock-pin slew from 268 pins at up to 220.5 ps to 12 pins at up to 159.7 ps, the fanout split cleared both tree roots, and the six trim passes took the top's port skew from 0.544 to 0.394 ns and cleared its clock checks. The partition's setup is worse (-0.168 ns against -0.086 ns): the wrap registers still lose setup to their hold mends, and the kernel MAC registers missed again.
+
+The top's gate-level simulation of the final netlist failed in every run. The bench's check of ``out_data`` while ``out_valid`` is low, added in 2731f0a, first failed at the cycle before ``out_valid`` rises, whose vector comes from pipeline registers without reset, so the interface statement was corrected and the check kept to the zero cycles (0e9142a). The rerun then failed at the first valid vector (cycle 19 of ``workload``: ``out_data`` 328a2c9434230fe4 for 30d42c9434180fe4, two 16-bit lanes wrong). The synthesis netlist passes the same runs, the final netlist is proved equal to the RTL by sign-off's ``equiv`` and ``rtl`` checks, and the top of the first closing run, with 442 trim buffers against 912, passed them. A race between clock paths of different depth in a simulation without cell delays is suspected. It was not proven, and the item stays open.
+
+OWN_CHECKS

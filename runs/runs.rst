@@ -259,3 +259,47 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - not run
      - not read
      - ftic_phase_clock_trunk.rst
+   * - first closing run, fresh clone, make signoff
+     - ftic_phase
+     - d475ab2
+     - GDS, views, full sign-off, own checks
+     - -0.086
+     - -0.155
+     - +0.036
+     - 0
+     - 0
+     - 356,613
+     - closing_runs.rst
+   * - first closing run, fresh clone, make signoff
+     - frome_tic
+     - d475ab2
+     - GDS, full sign-off, own checks
+     - +0.003
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 173,979
+     - closing_runs.rst
+   * - second closing run, fresh clone, make signoff (release 1.0)
+     - ftic_phase
+     - 25857b7
+     - GDS, views, full sign-off, record, own checks
+     - -0.168
+     - -0.302
+     - +0.043
+     - 0
+     - 0
+     - 360,008
+     - closing_runs.rst, release_1.0.rst
+   * - second closing run, fresh clone, make signoff (release 1.0)
+     - frome_tic
+     - 25857b7
+     - GDS, full sign-off, record, own checks
+     - +0.148
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 182,812
+     - closing_runs.rst, release_1.0.rst

@@ -4,33 +4,34 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 ![Top level, routed](runs/frome_tic_routed.png)
 
-The design is not signed off. Both levels are routed to GDS and have been through the full sign-off. The partition was rebuilt at commit d214b47 with a new clock tree (runs/ftic_phase_third_route.rst), and the top on it at commit 7a21119 (runs/second_full_pass.rst). The partition's sign-off is OPEN: it passes 25 checks and misses setup by 0.444 ns on 10 endpoints, hold by 0.038 ns on 4, the clock-pin slew limit on 7 pins and the slew limit on 10 SRAM input pins. The top's sign-off on it was stopped in DRC after 45 minutes, so its DRC and LVS were not judged; of the rest it misses setup (0.146 ns on one endpoint), one clock buffer's fanout, its mutant score (25 of 30, bar 26) and the partition's misses. Across both levels the clock skew is 0.787 ns against 0.8 ns, met, and flat timing meets hold and misses setup by 0.581 ns in the partitions. Every miss is listed in signoff/pending. The top's mutant score depends on whether one of the check's own proofs finishes within its CPU limit, which it did in 3 of 10 runs of the same RTL on this machine today; the row is marked as a tool item (runs/second_full_pass.rst). The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
+**The design is not signed off.** Release 1.0 is the closing run of commit 25857b7 (runs/closing_runs.rst, runs/release_1.0.rst): both levels from RTL to GDS in a fresh clone with an empty build folder, the full sign-off of each and the own checks. Both layouts are DRC and LVS clean. The partition's sign-off is OPEN on setup (-0.168 ns on 4 endpoints), clock-pin slew (12 of 2,054 pins at up to 160 ps) and 4 SRAM input slews. The top's sign-off fails on the gate-level simulation of its final netlist, whose first valid vector is wrong in every run (cause not found), and is OPEN on the partition's misses and on its mutant score, which depends on whether one of the check's own proofs finishes in time. Every miss is in signoff/pending with its figure and cause. The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
 
 ## Targets
 
-Each figure names the run and commit that made it. runs/runs.rst has every run. runs/ftic_phase_third_route.rst and runs/second_full_pass.rst have the sign-off runs of the rebuilt partition (commit d214b47) and of the top on it (commit 7a21119); runs/first_full_pass.rst has those of the first full pass (commit 1a2d0db).
+Each figure names the run and commit that made it. runs/runs.rst has every run; runs/closing_runs.rst has both closing runs (d475ab2 and 25857b7).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition: -0.444 ns on 10 endpoints (active kernel registers); top: -0.146 ns on one endpoint, on the partition's views; flat across both levels: -0.581 ns, in the partitions | full sign-off of the partition, d214b47, and of the top, 7a21119; make flat-timing, 7a21119 |
-| Hold | fast corner, every mode | partition: -0.038 ns on 4 wrap-around inputs; top: met; flat: +0.040 ns, met | same runs |
-| Register port clock | 25 MHz, asynchronous | met at both levels | full sign-off, d214b47 and 7a21119 |
-| Scan shift | 25 MHz | met at both levels; every chain shifts end to end in simulation | full sign-off and check-scan-shift, d214b47 and 7a21119 |
+| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition: -0.168 ns on 4 endpoints (wrap feedthrough capture registers and two kernel MAC registers); top: +0.148 ns on the partition's views; flat across both levels: FLAT_SETUP | closing run, 25857b7: full sign-off of each level, make flat-timing |
+| Hold | fast corner, every mode | partition +0.043 ns; top +0.064 ns; flat FLAT_HOLD | same run |
+| Register port clock | 25 MHz, asynchronous | met at both levels | same run |
+| Scan shift | 25 MHz | met at both levels; every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94) | same run, check-scan-shift |
 | Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, 2d3ee06 |
 | Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, 2d3ee06 |
-| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.684 ns slow, 1.672 ns fast | make clock-tree-report (flat, extracted), 7a21119 |
-| Clock skew | at most 0.8 ns across both levels | 0.787 ns slow, 0.425 ns fast (met; 1.08 ns at 1a2d0db) | make clock-tree-report, 7a21119 |
-| Clock-pin slew | at most 150 ps at the typical corner | top met; partition 159 ps on 7 of 2,054 pins (missed) | full sign-off, d214b47 and 7a21119 |
-| Starting utilization | 52% in partitions | 52.5% | check-floorplan on the placed partition, 7a21119 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.145%; top 0.78% (VDD) and 0.25% (VSS), fed only at the west and east ends of the TopMetal2 straps | full sign-off, d214b47 and 7a21119 |
-| Power | reported | partition 37.1 mW on the workload; whole chip not read on the new layout (150.3 mW at 1a2d0db) | full sign-off, d214b47; top at 1a2d0db |
-| Cells | about 17,000 per partition, 12,000 at the top | 17,651 and 6,896 after synthesis of the frozen RTL | synth, 2d3ee06 |
-| Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um | floorplan, d214b47 and 7a21119 |
-| DRC, LVS | clean, no waiver | partition clean; top not judged on the new layout (sign-off stopped in DRC), clean at 1a2d0db with the partition as a checked block | full sign-off, d214b47; top at 1a2d0db |
-| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three; 4 scan chains per partition and 6 at the top | full sign-off, d214b47 and 7a21119 |
+| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | CLOCK_INSERTION | make clock-tree-report (flat, extracted), 25857b7 |
+| Clock skew | at most 0.8 ns across both levels | CLOCK_SKEW | make clock-tree-report, 25857b7 |
+| Clock-pin slew | at most 150 ps at the typical corner | top met; partition 159.7 ps on 12 of 2,054 pins (missed; 220.5 ps on 268 pins at d475ab2) | full sign-off, 25857b7 |
+| Starting utilization | 52% in partitions | 52.5% | check-floorplan on the placed partition, 25857b7 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.079%; top 0.88% at the strap ends | full sign-off, 25857b7 |
+| Power | reported | partition 38.8 mW on the workload; whole block 168.5 mW (four partitions included) | full sign-off, 25857b7 |
+| Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL | synth, 25857b7 |
+| Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | floorplan, 25857b7 |
+| DRC, LVS | clean, no waiver | clean at both levels | full sign-off, 25857b7 |
+| Antennas across the partition edge | the kit's rules | STRICT_ANTENNA | check-antenna-strict (own check, standing in for sign-off, which does not see them), 25857b7 |
+| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three; 4 scan chains per partition and 6 at the top | full sign-off, 25857b7 |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | CI, 2d3ee06 |
 
-Open items are listed in signoff/pending. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics. That extraction leaves 402 drivers unannotated, most of them at the partition edges, so those figures are close estimates.
+Open items are listed in signoff/pending. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
 
 ## Repository
 
@@ -42,7 +43,7 @@ Open items are listed in signoff/pending. The command `signoff` judges each leve
 | `tb/`, `tests/cases/` | Self-checking top-level bench, SRAM models, generated stimulus and expected results, bad inputs for the own checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, with a checkpoint after each |
-| `scripts/`, `checks.mk` | Floorplan and scan target check, scan shift simulation, four-state reset simulation, flat timing, clock insertion and skew |
+| `scripts/`, `checks.mk`, `handoff.mk` | Floorplan and scan target check, scan shift simulation, four-state reset simulation, strict antenna check, flat timing, clock insertion and skew, bus report, hand-off views |
 | `signoff/`, `designs/` | Sign-off configuration of each level and the pending list |
 | `runs/` | Run table, run records, sign-off figures (`signoff.csv`, written by `signoff run --record`) and layout pictures |
 
@@ -55,7 +56,8 @@ The project needs the installed EDA tools (Yosys with its built-in slang reader,
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the model's self-test, sign-off of design, bench, coverage and mutants on both levels, the partition flow through placement with the floorplan checks, and the early sign-off of both levels |
-| `make signoff` | Both levels from RTL to GDS, the full sign-off of each, and the own checks (floorplan, scan shift, four-state reset, flat timing, clock insertion and skew) |
+| `make signoff` | Both levels from RTL to GDS, the full sign-off of each, and the own checks (floorplan, scan shift, four-state reset, strict antennas, flat timing, clock insertion and skew, each with its bad input) |
+| `make handoff` | The hand-off views of both levels from the final databases, each read back once (runs/handoff_views.rst) |
 | `make phase`, `make top` | One level to GDS, with the partition's views for the top |
 | `make -f checks.mk check-scan-shift check-reset-x` | The own scan shift and four-state reset checks |
 | `python3 model/gen_cases.py` | Regenerates the bench's cases |
