@@ -3,7 +3,7 @@ FROME-TIC integration notes
 
 FROME-TIC removes the interleave spurs of the four-phase 533 MS/s converter. It takes the four 14-bit sub-ADC words of every 133 MHz cycle on its north edge and returns the corrected 64-bit vector 12 cycles later on its east edge, where it also takes the words of the slow reference ADC that adapt its kernels. The chip receives it as one hardened block, ``frome_tic``, in IHP SG13G2. Its GDS holds the four copies of the partition ``ftic_phase`` with their 16 SRAM macros. The register port (a 25 MHz request/acknowledge handshake), scan and memory BIST are on the south edge. Ports, registers and bus formats are defined in "FROME-TIC interface", and the design in "FROME-TIC plan".
 
-Unless a row says otherwise, every figure below was measured on the last routed layouts, the top of commit 7a21119 on the partition of commit d214b47, and each names its run. Both levels are being rebuilt, so each measured figure sits in one table row and will be refreshed on the closing layout. The block is not signed off yet (see "Open items").
+Unless a row says otherwise, every figure below was measured on the closing layout, which the closing run (``make signoff`` in a fresh clone of commit 25857b7) built for both levels, and each names its run. The block is not signed off (see "Open items").
 
 Outline and pins
 ----------------
@@ -16,15 +16,15 @@ Outline and pins
      - Source
    * - Outline
      - 4430.4 x 1107.54 um, origin at the south-west corner
-     - final DEF, 7a21119
+     - final DEF, closing run, 25857b7
    * - Partitions
      - four ``ftic_phase`` of 1012.8 x 967.68 um, orientation N, lower left corners at x = 24.96, 1078.08, 2131.2 and 3184.32 um, all at y = 103.78 um
-     - final DEF, 7a21119
+     - final DEF, closing run, 25857b7
    * - Signal pins
      - 242 on the north, east and south edges, none on the west edge
-     - final DEF, 7a21119
+     - final DEF, closing run, 25857b7
 
-The pins below are read from the final DEF of 7a21119. Every signal pin is 0.2 um wide and reaches 0.8 um into the outline. Bits are placed in ascending order from west to east on the north and south edges, and from south to north on the east edge. The south edge holds its pins in alphabetical order. Spans are given between pin centres, and the pitch alternates between the two values because the pins sit on the routing tracks.
+The pins below are read from the final DEF of the closing run, and none has moved since the earlier layouts. Every signal pin is 0.2 um wide and reaches 0.8 um into the outline. Bits are placed in ascending order from west to east on the north and south edges, and from south to north on the east edge. The south edge holds its pins in alphabetical order. Spans are given between pin centres, and the pitch alternates between the two values because the pins sit on the routing tracks.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ The pins below are read from the final DEF of 7a21119. Every signal pin is 0.2 u
      - x 2623.20
      -
 
-Each group of sub-ADC pins lies straight above the ``adc_data`` pins of its partition, with its port buffers in the north band below. Every input pin drives the gate of one cell (two for ``reg_clk``). Most are ``sg13g2_buf_4``, ``ref_data`` and most register port inputs drive hold delay cells (``sg13g2_dlygate4sd3_1``), ``clk`` and ``reg_clk`` drive ``sg13g2_buf_16``, and the smallest gate is the ``sg13g2_buf_1`` behind ``scan_en``. Every output pin is driven by an ``sg13g2_buf_4``. No pin has an antenna diode.
+Each group of sub-ADC pins lies straight above the ``adc_data`` pins of its partition, with its port buffers in the north band below. Every input pin drives the gate of one cell (two for ``reg_clk``). Most are ``sg13g2_buf_4``. ``ref_data``, ``reg_we``, 29 of the 32 ``reg_wdata`` bits, ``scan_in[4]`` and ``scan_in[5]`` drive hold delay cells (``sg13g2_dlygate4sd3_1``), ``scan_in[0]`` to ``scan_in[3]`` drive ``sg13g2_buf_8``, ``clk`` and ``reg_clk`` drive ``sg13g2_buf_16``, and the smallest gates are the ``sg13g2_buf_2`` behind ``ref_valid`` and the ``sg13g2_buf_1`` behind ``scan_en``. Every output pin is driven by an ``sg13g2_buf_4``. ``scan_in[2]`` is the only pin with an antenna diode (``sg13g2_antennanp``).
 
 Routing over the block
 ----------------------
@@ -198,28 +198,28 @@ The plan ("Power") gives 1.5% of the 3% static drop per rail to each level, whic
      - ``VSS``
      - Run, commit
    * - Top level, fed at the strap ends
-     - 0.78%
-     - 0.25%
-     - full sign-off of the top, 7a21119
+     - 0.884%
+     - 0.451%
+     - full sign-off of the top, closing run, 25857b7
    * - Partition
-     - 0.145%
-     - 0.145% (one figure recorded for both rails)
-     - full sign-off of the partition, d214b47
+     - 0.046%
+     - 0.079%
+     - full sign-off of the partition, closing run, 25857b7
    * - Left to the chip grid of the 3%
      - 2.07%
-     - 2.60%
+     - 2.47%
      - the two rows above
    * - Power of the whole block on the workload
-     - 150.3 mW
+     - 168.5 mW, each partition at the 38.8 mW of its own sign-off
      -
-     - full sign-off of the top, 1a2d0db (not read on the new layout)
+     - full sign-off of the top, closing run, 25857b7
 
 Clock
 -----
 
 ``clk`` enters on Metal2 in the channel between partitions 1 and 2, and drives an ``sg13g2_buf_16`` 30 um inside the north edge. The trunk runs down that channel to the south band. From there an H of equal buffers and wire reaches the four partitions' clock pins, in the middle of their south edges, and a branch with its own tree reaches the top's registers, which the flow balances against the partitions' registers. ``reg_clk`` has a tree of its own in the south band. The plan ("Clocking") caps the insertion at 5.1 ns and the skew at 0.8 ns, over every register and SRAM clock pin of both levels.
 
-Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracted, with the 5% OCV of the constraints. The first three rows are those of the run record "Second full pass: the top on the rebuilt partition". That run left 402 drivers without parasitics, most at the partition edges. Commit c9bcecf made the flat report read every net whole. The next eight rows were measured that way on the same layouts and are not in a run record yet. The last two rows come from the hand-off run.
+Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracted with the flow's SPEF of both levels, every driver annotated, with the 5% OCV of the constraints. The first three rows come from the clock-tree report on the closing run's databases and SPEF. The closing run stopped its own checks when its flat timing failed, since its Makefile does not yet run them with ``-k``, so we ran ``make clock-tree-report`` on the same files afterwards. The next six come from a flat arrival session on the same netlists and SPEF, the two references from the hand-off run, and the port skew from sign-off, which extracts afresh.
 
 .. list-table::
    :header-rows: 1
@@ -229,57 +229,53 @@ Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracte
      - Fast (ns)
      - Run, commit
    * - Insertion at the latest sink, both levels
-     - 3.684
-     - 1.672
-     - ``make clock-tree-report``, 7a21119, 402 drivers unannotated
+     - 3.589
+     - 1.579
+     - ``make clock-tree-report`` on the databases of the closing run, 25857b7
    * - Skew across both levels
-     - 0.787
-     - 0.425
+     - 1.018 (over the 0.8 ns budget)
+     - 0.399
      - the same run
-   * - Earliest sink (an SRAM clock pin of partition 0)
-     - 2.897
-     - 1.247
-     - the same run
-   * - Insertion at the latest sink, every driver annotated
-     - 3.816
-     - 1.705
-     - clock-tree report of c9bcecf on the 7a21119 layouts
-   * - Skew across both levels, every driver annotated
-     - 0.907 (over the 0.8 ns budget)
-     - 0.426
+   * - Earliest sink (``out_data[26]``, a register of the top)
+     - 2.571
+     - 1.180
      - the same run
    * - SRAM clock pins (``A_CLK`` of all 16, ``B_CLK`` of the 8 history macros)
-     - 3.069 to 3.365
-     - 1.347 to 1.475
-     - flat arrival session on the 7a21119 layouts, every driver annotated
+     - 2.982 to 3.162
+     - 1.316 to 1.396
+     - flat arrival session on the databases of the closing run, 25857b7
    * - Registers of the partitions
-     - 3.285 to 3.816, mean 3.527
-     - 1.430 to 1.705, mean 1.562
+     - 3.122 to 3.589, mean 3.287
+     - 1.368 to 1.579, mean 1.448
      - the same session
    * - Registers of the top
-     - 2.908 to 3.436, mean 3.113
-     - 1.279 to 1.603, mean 1.402
+     - 2.571 to 3.311, mean 2.986
+     - 1.180 to 1.518, mean 1.336
      - the same session
    * - Registers that capture ``adc0_data`` to ``adc3_data``
-     - 3.393 to 3.725
-     - 1.533 to 1.632
+     - 3.208 to 3.383
+     - 1.427 to 1.480
      - the same session
    * - Registers that launch ``out_data`` and ``out_valid``
-     - 2.961 to 3.158
-     - 1.375 to 1.476
+     - 2.571 to 2.936
+     - 1.180 to 1.346
      - the same session
    * - Registers that capture ``ref_data`` and ``ref_valid``
-     - 2.977 to 3.134
-     - 1.346 to 1.407
+     - 2.573 to 3.227
+     - 1.184 to 1.443
      - the same session
    * - Reference of the ``clk`` port budgets, mean over the top's 990 registers
-     - 2.937
-     - 1.317
-     - ``make handoff``, 7a21119, partitions as their timing views
+     - 2.819
+     - 1.256
+     - ``make handoff``, closing run, 25857b7, partitions as their timing views
    * - Reference of the ``reg_clk`` port budgets, mean over its 94 registers
-     - 1.167
-     - 0.478
+     - 1.250
+     - 0.484
      - the same run
+   * - Port skew, the farthest port register from its level's mean (limit 0.5)
+     - 0.239 in the partition, 0.394 at the top
+     - 0.104 and 0.148
+     - full sign-off of each level, closing run, 25857b7
 
 The sub-ADC output registers, the receiver of ``out_data`` and the reference ADC are clocked by the converter's own tree. Every port budget of the block counts from the mean clock arrival at the top's own registers of the port's clock, and not from the ``clk`` pin (the constraints use the sign-off helper ``at_mean_arrival``). If the converter's tree delivers the clock to its registers at our reference arrival, measured from the point where the two trees part, each budget below is a plain share of the cycle between two registers, and our insertion does not shorten it. A converter register clocked earlier than our reference gains that difference in setup margin on a sub-ADC word and loses it in hold margin, and for ``out_data`` the reverse holds at the receiver. The chip team should therefore balance the converter's tree to the reference rows of the table at each corner. The insertion cap is what keeps our reference close to a tree of the converter's size.
 
@@ -406,24 +402,24 @@ The block is fully scanned, with clock gates held open through ``scan_en``. In s
      - ``clk``
      - chain k of partitions 0, 1, 2 and 3 in that order
      - 2,056 each (4 x 514)
-     - ``check-scan-shift``, 7a21119
+     - ``check-scan-shift``, closing run, 25857b7
    * - 3
      - ``clk``
      - chain 3 of partitions 0 to 3
      - 2,048 (4 x 512)
-     - ``check-scan-shift``, 7a21119
+     - ``check-scan-shift``, closing run, 25857b7
    * - 4
      - ``clk``
      - the top's own ``clk`` registers
      - 990
-     - ``check-scan-shift``, 7a21119
+     - ``check-scan-shift``, closing run, 25857b7
    * - 5
      - ``reg_clk``
      - the register port front end
      - 94
-     - ``check-scan-shift``, 7a21119
+     - ``check-scan-shift``, closing run, 25857b7
 
-A load takes as many shift cycles as the longest chain has flops. Every chain shifted end to end in simulation of the final netlists, and the shift timing is met at both levels (full sign-off, d214b47 and 7a21119).
+A load takes as many shift cycles as the longest chain has flops. Every chain shifted end to end in simulation of the final netlists. The shift timing is met at both levels, with +1.865 ns of setup and +0.043 ns of hold in the partition and +1.546 ns and +0.064 ns at the top (full sign-off, closing run, 25857b7).
 
 Memory BIST
 -----------
@@ -451,7 +447,7 @@ March C- runs on all 16 macros at once, port A of every macro and then port B of
 Hand-off views
 --------------
 
-``make handoff`` (handoff.mk) writes the views of both levels from their final databases into build/handoff, and reads each one back in a plain session. ``HANDOFF_PHASE_DIR`` and ``HANDOFF_TOP_DIR`` point it at a saved layout. ``make handoff-bad`` checks that broken copies fail the same read-backs. The run record "Hand-off views of both levels" describes the run on the 7a21119 layouts, in which all 26 read-backs passed.
+``make handoff`` (handoff.mk) writes the views of both levels from their final databases into build/handoff, and reads each one back in a plain session. ``HANDOFF_PHASE_DIR`` and ``HANDOFF_TOP_DIR`` point it at a saved layout. ``make handoff-bad`` checks that broken copies fail the same read-backs. The run record "Hand-off views of both levels" describes the run on the closing layout (25857b7), in which all 26 read-backs passed with no warning and every broken copy failed.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +469,8 @@ Hand-off views
 
 The views have known weaknesses:
 
-- ``write_timing_model`` sets the constraints' derates aside, so the timing views miss the 5% OCV inside the block and time their ports more optimistically than the netlist. The partition's fast view hides its hold miss at ``wrap_e_in``. Integration must add margin, or time the block from its netlists and SPEF.
-- The top's timing views give ``clk`` a ``min_clock_tree_path`` above its ``max_clock_tree_path``, because the two come from the top's own registers and from the partitions' clock pins, neither with the partitions' trees. Insertion and skew must be taken from the flat rows of "Clock", not from these arcs.
+- ``write_timing_model`` sets the constraints' derates aside, so the timing views miss the 5% OCV inside the block and time their ports more optimistically than the netlist, by up to 0.228 ns in setup and 0.107 ns in hold. The partition's slow view shows ``wrap_e_in[5]`` at -0.001 ns of setup, where its netlist misses by 0.220 ns. Integration must add margin, or time the block from its netlists and SPEF.
+- The top's timing views give ``clk`` a ``min_clock_tree_path`` above its ``max_clock_tree_path`` (2.312 against 1.552 ns at the slow corner), because the two come from the top's own registers and from the partitions' clock pins, neither with the partitions' trees. Insertion and skew must be taken from the flat rows of "Clock", not from these arcs.
 - Both timing views list ``VDD`` and ``VSS`` as plain input pins.
 - The resolved SDC files hold for one layout and corner only.
 - The SPEF is the flow's extraction. Sign-off extracts afresh and reads the partition's setup slack differently.
@@ -482,7 +478,7 @@ The views have known weaknesses:
 Open items
 ----------
 
-The first six rows are on the pending list of sign-off, which also carries the top's mutant score as a tool item.
+Both levels fail sign-off in the closing run, and DRC and LVS are clean at both. The partition passes 25 checks, with slack, clocks and electrical open on the pending list, and fails the record check because its main figures moved from the recorded run. The top passes 24 checks and fails gate-level simulation and the record check. Its slack and electrical checks failed only because their pending rows had nothing left under them, and those rows have since been removed. The first six rows below are the pending list of sign-off as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -491,46 +487,42 @@ The first six rows are on the pending list of sign-off, which also carries the t
      - Figure
      - Run, commit
    * - Partition setup, slow corner
-     - -0.444 ns on 10 endpoints, into the active kernel registers
-     - full sign-off of the partition, d214b47
-   * - Partition hold, fast corner
-     - -0.038 ns on 4 endpoints, ``wrap_e_in`` to the ``neighbours`` registers
-     - full sign-off of the partition, d214b47
+     - -0.168 ns on 4 endpoints (0.30 ns in all), ``wrap_e_in`` to ``neighbours[5]`` and ``neighbours[3]``, and the kernel MAC's ``high_partial[66]`` and ``[67]``
+     - full sign-off of the partition, closing run, 25857b7
    * - Partition clock-pin slew, typical corner
-     - 159 ps against 150 ps on 7 of 2,054 pins
-     - full sign-off of the partition, d214b47
+     - 159.7 ps against 150 ps on 12 of 2,054 pins (worst ``u_bus_node.delay_data[58]``)
+     - the same run
    * - Partition slew at SRAM inputs, slow corner
-     - 10 pins over 0.60 ns, worst 0.78 ns (history ``A_DIN[14]``)
-     - full sign-off of the partition, d214b47
-   * - Top setup, slow corner
-     - -0.146 ns on one endpoint
-     - full sign-off of the top, 7a21119
-   * - Top fanout
-     - 16 against 8 at ``clkbuf_0_u_arbiter.rsp_clk``
-     - full sign-off of the top, 7a21119
-   * - Top DRC and LVS
-     - not judged, the run was stopped in DRC after 45 minutes
-     - full sign-off of the top, 7a21119
+     - 4 pins over 0.595 ns, worst 0.641 ns (``A_BIST_WEN`` of the kernel macros)
+     - the same run
+   * - Top level, through the partition
+     - fails while the partition's sign-off fails
+     - full sign-off of the top, closing run, 25857b7
+   * - Top mutant score (a tool item)
+     - 25 of 30 caught (bar 26) with survivor 13 counted, which the check sets aside only when its own proof finishes in time. None of the survivors shows at the ports
+     - the same run
+   * - Top gate-level simulation of the final netlist
+     - ``out_data`` is wrong in two of its four 16-bit lanes (3 and 1) in 10 of the 12 tests, from cycle 18 of each run, while ``out_valid`` is still low, and on every later cycle (806 mismatches in ``workload``). The synthesis netlist passes and the final netlist is proven equal to the RTL, so a race between clock paths in the simulation without delays is suspected
+     - the same run
    * - Flat setup across both levels
-     - -0.581 ns, in the partitions, 402 drivers unannotated
-     - ``make flat-timing``, 7a21119
-   * - Skew across both levels with every driver annotated
-     - over budget, see "Clock"
-     - clock-tree report of c9bcecf on the 7a21119 layouts
-   * - Strict antenna check
-     - 2 gates a partition over the limit of 200, worst 223.5, on the history macros' BIST address nets inside the partition
-     - run record "Strict antenna check on the layouts of 7a21119"
+     - setup -0.348 ns on 59 endpoints at the slow corner in func and mbist (11 at the top, 12 in each partition, worst into ``u_kernel_mac.high_partial[66]``). Hold -0.024 ns at the fast corner on 4 endpoints and -0.014 ns at the slow one on 1, all on ``out_data`` from its output registers to the pins
+     - ``make flat-timing``, closing run, 25857b7
+   * - Skew across both levels
+     - 1.018 ns at the slow corner against 0.8 ns, with the top's registers from 2.571 ns and the partitions' up to 3.589 ns. 0.399 ns at the fast corner
+     - ``make clock-tree-report`` on the databases of the closing run, 25857b7
    * - Timing views against the netlists
-     - optimistic, see "Hand-off views"
-     - ``make handoff``, 7a21119
+     - optimistic by up to 0.228 ns, see "Hand-off views"
+     - ``make handoff``, closing run, 25857b7
    * - Abstract at the chip level
      - read and linked, but never used by a chip router for pin access
-     - ``make handoff``, 7a21119
+     - ``make handoff``, closing run, 25857b7
+
+The strict antenna check of the top's GDS, with the partitions in it, passed in the closing run with no ratio over 220. One input stands at 214.2, a hold delay cell on ``out_e_out[7]`` at the east end, and the drawn bad input failed as it must.
 
 These were not checked, or rest on an estimate:
 
 - The kit ships every SRAM view at the slow, typical and fast corners, but its fast SRAM view is at -55 C while the cells' is at -40 C, and the fast sessions pair the two.
 - Scan capture (``test_mode`` high, ``scan_en`` low) has no mode of its own. Its paths between registers are those of ``func``, and the reset pins with the bypass on are timed in ``scan_shift`` only.
-- The IR drop is static, at the power of one workload, with ideal sources at the strap ends. The power of the whole block was last read at 1a2d0db.
+- The IR drop is static, at the power of one workload, with ideal sources at the strap ends.
 - The BIST run time is counted from the RTL, not measured on the layout.
-- The hand-off views were made from the saved 7a21119 layouts, not from the closing layout.
+- The flat timing's bad input did not run in the closing run, which stopped after the flat timing failed.
