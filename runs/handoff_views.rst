@@ -225,5 +225,5 @@ Open and not checked
 
 - The views' port timing misses the block's OCV, as above. Integration must add margin, or time the blocks from their netlists and SPEF, which are handed off too.
 - The top's ``clk`` clock-tree arcs are reversed, as above.
-- DRC and LVS were not run on the handed-off GDS by this target. The files are copies of the GDS that the closing run's sign-off judges.
+- DRC and LVS were not run on the handed-off GDS by this target. The files are copies of the GDS that the closing run's sign-off found clean at both levels.
 - The top's abstract was read and linked, but no chip-level router has used it for pin access.
