@@ -74,7 +74,7 @@ The clone of commit 25857b7 ran from 02:44, with the changes that the first run 
      - SIGNOFF FAIL: 24 passed, gatesim failed, slack and electrical failed on stale pending rows, record failed, mutants and levels open
    * - Verdict (``--record`` run, final pending list)
      - SIGNOFF OPEN: 25 passed, slack, clocks and electrical open
-     - TOP_RECORD_VERDICT
+     - SIGNOFF OPEN: 26 passed, mutants, gatesim and levels open
    * - Setup, slow (ns)
      - -0.168 on 4 endpoints
      - +0.148
@@ -104,4 +104,10 @@ Against the first closing run, the clones of 4 registers took the partition's cl
 
 The top's gate-level simulation of the final netlist failed in every run. The bench's check of ``out_data`` while ``out_valid`` is low, added in 2731f0a, first failed at the cycle before ``out_valid`` rises, whose vector comes from pipeline registers without reset, so the interface statement was corrected and the check kept to the zero cycles (0e9142a). The rerun then failed at the first valid vector (cycle 19 of ``workload``: ``out_data`` 328a2c9434230fe4 for 30d42c9434180fe4, two 16-bit lanes wrong). The synthesis netlist passes the same runs, the final netlist is proved equal to the RTL by sign-off's ``equiv`` and ``rtl`` checks, and the top of the first closing run, with 442 trim buffers against 912, passed them. A race between clock paths of different depth in a simulation without cell delays is suspected. It was not proven, and the item stays open.
 
-OWN_CHECKS
+The own checks on the same databases:
+
+- Floorplan: PASS (52.5%). Scan shift: PASS, partition chains of 514, 514, 514 and 512 flops and top chains of 2,056, 2,056, 2,056, 2,048, 990 and 94. Four-state reset: PASS.
+- Strict antenna check of the top's GDS: PASS, one input at a ratio of 214.2 (a hold cell at the top's east end, on ``out_e_out[7]``), which may stand; 9.7 minutes. The drawn bad input failed as it must.
+- Flat timing, every driver annotated: FAIL. Setup -0.348 ns on 59 endpoints at the slow corner in ``func`` and ``mbist`` (12 in each partition, mostly the kernel MAC's ``high_partial`` registers, and 11 at the top); hold -0.024 ns on 4 top output registers (``out_data``) at the fast corner and -0.014 ns on one at the slow corner, in every mode. The partitions' timing views carry no OCV derate, so the top's own sign-off saw neither.
+- Clock-tree report: FAIL. Skew across both levels 1.018 ns at the slow corner (limit 0.8), from the top's ``out_data`` registers at 2.571 ns to partition 3's kernel MAC at 3.589 ns; the partitions' registers span 2.98 to 3.59 ns, the top's 2.57 to 3.31 ns. 0.399 ns at the fast corner. Insertion 3.589 and 1.579 ns, within 5.1 ns.
+- The flat timing's bad input failed on the dropped nets as it must. The clone's Makefile stopped after the flat timing failed, so the clock-tree report and that bad input were run by hand on the same databases.

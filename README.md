@@ -4,7 +4,7 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 ![Top level, routed](runs/frome_tic_routed.png)
 
-**The design is not signed off.** Release 1.0 is the closing run of commit 25857b7 (runs/closing_runs.rst, runs/release_1.0.rst): both levels from RTL to GDS in a fresh clone with an empty build folder, the full sign-off of each and the own checks. Both layouts are DRC and LVS clean. The partition's sign-off is OPEN on setup (-0.168 ns on 4 endpoints), clock-pin slew (12 of 2,054 pins at up to 160 ps) and 4 SRAM input slews. The top's sign-off fails on the gate-level simulation of its final netlist, whose first valid vector is wrong in every run (cause not found), and is OPEN on the partition's misses and on its mutant score, which depends on whether one of the check's own proofs finishes in time. Every miss is in signoff/pending with its figure and cause. The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
+**The design is not signed off.** Release 1.0 is the closing run of commit 25857b7 (runs/closing_runs.rst, runs/release_1.0.rst): both levels from RTL to GDS in a fresh clone with an empty build folder, the full sign-off of each and the own checks. Both layouts are DRC and LVS clean. The partition's sign-off is OPEN (25 passed) on setup (-0.168 ns on 4 endpoints), clock-pin slew (12 of 2,054 pins at up to 160 ps) and 4 SRAM input slews. The top's sign-off is OPEN (26 passed) on the gate-level simulation of its final netlist, whose first valid vector is wrong in every run (cause not found), on its mutant score, which depends on whether one of the check's own proofs finishes in time, and on the partition's misses. Every sign-off miss is in signoff/pending with its figure and cause. Of the own checks, flat timing across both levels misses setup by 0.348 ns and hold by 0.024 ns, and the clock skew across both levels is 1.018 ns against 0.8 ns; floorplan, scan shift, four-state reset and the strict antenna check pass. The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
 
 ## Targets
 
@@ -12,14 +12,14 @@ Each figure names the run and commit that made it. runs/runs.rst has every run; 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition: -0.168 ns on 4 endpoints (wrap feedthrough capture registers and two kernel MAC registers); top: +0.148 ns on the partition's views; flat across both levels: FLAT_SETUP | closing run, 25857b7: full sign-off of each level, make flat-timing |
-| Hold | fast corner, every mode | partition +0.043 ns; top +0.064 ns; flat FLAT_HOLD | same run |
+| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition: -0.168 ns on 4 endpoints (wrap feedthrough capture registers and two kernel MAC registers); top: +0.148 ns on the partition's views; flat across both levels: -0.348 ns on 59 endpoints (48 in the partitions, mostly the kernel MAC registers, and 11 at the top) | closing run, 25857b7: full sign-off of each level, make flat-timing |
+| Hold | fast corner, every mode | partition +0.043 ns; top +0.064 ns; flat -0.024 ns on 4 top output registers (out_data) at the fast corner, missed | same run |
 | Register port clock | 25 MHz, asynchronous | met at both levels | same run |
 | Scan shift | 25 MHz | met at both levels; every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94) | same run, check-scan-shift |
 | Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, 2d3ee06 |
 | Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, 2d3ee06 |
-| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | CLOCK_INSERTION | make clock-tree-report (flat, extracted), 25857b7 |
-| Clock skew | at most 0.8 ns across both levels | CLOCK_SKEW | make clock-tree-report, 25857b7 |
+| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.589 ns slow, 1.579 ns fast | make clock-tree-report (flat, extracted), 25857b7 |
+| Clock skew | at most 0.8 ns across both levels | 1.018 ns slow (missed; top registers 2.57 to 3.31 ns, partitions 2.98 to 3.59 ns), 0.399 ns fast | make clock-tree-report, 25857b7 |
 | Clock-pin slew | at most 150 ps at the typical corner | top met; partition 159.7 ps on 12 of 2,054 pins (missed; 220.5 ps on 268 pins at d475ab2) | full sign-off, 25857b7 |
 | Starting utilization | 52% in partitions | 52.5% | check-floorplan on the placed partition, 25857b7 |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.079%; top 0.88% at the strap ends | full sign-off, 25857b7 |
@@ -27,7 +27,7 @@ Each figure names the run and commit that made it. runs/runs.rst has every run; 
 | Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL | synth, 25857b7 |
 | Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | floorplan, 25857b7 |
 | DRC, LVS | clean, no waiver | clean at both levels | full sign-off, 25857b7 |
-| Antennas across the partition edge | the kit's rules | STRICT_ANTENNA | check-antenna-strict (own check, standing in for sign-off, which does not see them), 25857b7 |
+| Antennas across the partition edge | the kit's rules | no ratio over 220; one input at 214.2 (a hold cell at the top, which may stand) | check-antenna-strict (own check, standing in for sign-off, which does not see them), 25857b7 |
 | Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three; 4 scan chains per partition and 6 at the top | full sign-off, 25857b7 |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | CI, 2d3ee06 |
 
