@@ -51,6 +51,7 @@ module ftic_tb;
     logic        reg_ack;
     logic [31:0] reg_rdata;
     logic        test_mode;
+    logic        case_test_mode;
     logic        scan_en;
     logic [5:0]  scan_in;
     logic [5:0]  scan_out;
@@ -162,7 +163,7 @@ module ftic_tb;
         stim_length = info[0];
         host_length = info[1];
         cycle_limit = info[2];
-        test_mode = info[3][0];
+        case_test_mode = info[3][0];
         if (missing != "" || stim_length == 0 || stim_length > STIM_DEPTH || host_length == 0
             || host_length > HOST_DEPTH) begin
             $display("BENCH FAIL: no usable case for +test=%s (%s)", test_name, missing);
@@ -172,18 +173,22 @@ module ftic_tb;
             $finish;
         end else begin
             $display("test %s: %0d cycles, %0d host operations, clk %0.3f ns, test_mode %b", test_name,
-                     stim_length, host_length, period_ns, test_mode);
+                     stim_length, host_length, period_ns, case_test_mode);
         end
     end
 
     // CLOCKS AND RESETS
     // Both resets are asserted at 1 ns so that every flop is reset before the
-    // first clock edge, whatever state the simulation starts from.
+    // first clock edge, whatever state the simulation starts from. test_mode
+    // is held high across that edge: the partitions' synchronised reset may
+    // start low from a random state, and would then give their flops no edge
+    // to clear on, so it follows rst_n through the bypass until 2 ns.
     initial begin
         clk = 0;
         reg_clk = 0;
         rst_n = 1;
         reg_rst_n = 1;
+        test_mode = 1;
         adc0_data = 0;
         adc1_data = 0;
         adc2_data = 0;
@@ -200,6 +205,8 @@ module ftic_tb;
         #1;
         rst_n = 0;
         reg_rst_n = 0;
+        #1;
+        test_mode = case_test_mode;
     end
 
     initial begin
