@@ -541,6 +541,61 @@ proc split_clock_fanout {max buffer} {
   return $added
 }
 
+# SRAM INPUTS
+# History write data and BIST addresses came from the datapath over 300 um
+# nets and reached the pins with 0.78 ns of slew, where the macros' view
+# allows 0.60. Every input net of an SRAM whose driver or any other load lies
+# further than the reach gets a buffer outside the pin edge, one for the pins
+# of that net on that macro. A BIST write enable driven beside the kernel
+# macros also ran 400 um north to the history macros, and with its antenna
+# diodes reached the kernel pins with 0.64 ns.
+proc buffer_sram_inputs {reach buffer} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $::sram_masters } {
+      continue
+    }
+    set box [$inst getBBox]
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      set driver {}
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver $other
+        }
+      }
+      if { $driver == {} || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok px py
+      set far 0.0
+      foreach other [$net getITerms] {
+        if { [$other getInst] != $inst } {
+          lassign [$other getAvgXY] ok x y
+          set far [expr {max($far, [microns [expr {abs($x - $px) + abs($y - $py)}]])}]
+        }
+      }
+      if { $far <= $reach } {
+        continue
+      }
+      dict lappend loads [$net getName] [list $iterm $px $py]
+    }
+    dict for {net pins} $loads {
+      set names [lmap pin $pins {string cat [$inst getName] / [[[lindex $pin 0] getMTerm] getName]}]
+      lassign [lindex $pins 0] iterm px py
+      set y [expr {abs($py - [$box yMin]) < abs($py - [$box yMax]) ? [microns [$box yMin]] - 6.0 : [microns [$box yMax]] + 6.0}]
+      insert_buffer -buffer_cell $buffer -net $net -load_pins $names -location [list [microns $px] $y] \
+        -buffer_name sram_input
+      incr added
+    }
+  }
+  return $added
+}
 # USEFUL SKEW
 # A register whose setup slack is under the window, and whose own paths keep
 # the room, gets a delay cell in front of its clock pin.

@@ -53,6 +53,61 @@ puts "eco: start, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [
 # the resizer otherwise takes as the next smallest, until hold repair.
 set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $small_buffers
+
+# USEFUL SKEW
+# On the partition the kernel MAC's high_partial registers end 7.1 ns paths
+# and missed by up to 0.35 ns once extracted, while the paths that they start
+# had over a nanosecond to spare. Each such register gets one more delay
+# cell in front of its clock pin, in the first round only, since the same
+# registers count towards the port skew of 0.5 ns and were already 0.24 ns
+# late.
+if { [info exists useful_skew_room] && $source == "route" } {
+  puts "eco: [delay_capture_clocks 0.0 $useful_skew_room $useful_skew_cell] capture clocks delayed"
+}
+
+# CLOCK FLOOR
+# The top's tree is balanced on the global route, whose estimate read the
+# long leaf nets to the out_data registers 0.5 ns late. Extracted, those
+# registers were clocked 1.0 ns before the latest partition register, where
+# the skew across both levels may be 0.8. Each leaf net whose registers all
+# lie below the floor gets buffers in front of them, as long as none of its
+# registers passes the latest partition register.
+if { [info exists clock_floor_skew] } {
+  lassign [block_clock_tree $::env(PHASE_DIR)/ftic_phase_slow.lib] inside_early inside_late
+  set latest 0.0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      set latest [expr {max($latest, $arrival + $inside_late)}]
+    }
+  }
+  set floor [expr {$latest - $clock_floor_skew}]
+  set groups {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if { ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] \
+        [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+  set floor_buffers 0
+  dict for {net members} $groups {
+    set arrivals [lmap member $members {lindex $member 1}]
+    set count [expr {int(ceil(($floor - [tcl::mathfunc::max {*}$arrivals]) / $clock_floor_step))}]
+    set count [expr {min($count, int(($latest - [tcl::mathfunc::max {*}$arrivals]) / $clock_floor_step))}]
+    set pins [lmap member $members {lindex $member 0}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $pins 0]]]]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+      set net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+      insert_buffer -buffer_cell $clock_floor_cell -net $net -load_pins $pins \
+        -location [list [microns $x] [microns $y]] -buffer_name clock_floor
+      incr floor_buffers
+    }
+  }
+  puts [format "eco: clock floor %.3f ns under the latest partition register at %.3f ns, %d buffers" \
+    $floor $latest $floor_buffers]
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 
 # The moves that rebuild a net (buffering, buffer removal, cloning) take the
@@ -102,6 +157,57 @@ foreach name $endpoints {
   incr mended
 }
 puts "eco: $mended hold endpoints mended"
+
+# HOLD PADDING ON SETUP PATHS
+# Hold repair pads the wrap feedthrough's capture registers at the fast
+# corner, and a delay cell there costs about 2.5 times as much at the slow
+# one: neighbours[5] missed setup by 0.17 ns with 0.24 ns of hold slack to
+# spare. On a path under the round's setup margin, each delay cell steps down
+# a size as long as every path through it keeps the hold margin.
+set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set padded {}
+foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100 -endpoint_path_count 1] {
+  if { [[get_property $path endpoint] is_top_level_port] } {
+    continue
+  }
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if { [dict exists $shorter [get_property $inst ref_name]] } {
+      lappend cells [get_full_name $inst]
+    }
+  }
+  lappend padded [list [get_full_name [get_property $path endpoint]] [lsort -unique $cells]]
+}
+set stepped 0
+foreach entry $padded {
+  lassign $entry endpoint cells
+  foreach name $cells {
+    set inst [get_cells $name]
+    set output [get_pins $name/X]
+    while { [get_property [get_pins $endpoint] slack_max] < $eco_setup_margin
+            && [dict exists $shorter [get_property $inst ref_name]] } {
+      set master [get_property $inst ref_name]
+      replace_cell $inst [dict get $shorter $master]
+      if { [get_property $output slack_min] < $hold_margin } {
+        replace_cell $inst $master
+        break
+      }
+      incr stepped
+    }
+  }
+}
+puts "eco: $stepped delay cells stepped down on setup paths"
+
+# SRAM INPUTS
+# Repairs may join an SRAM input to a long net again, as at the CTS stage.
+if { [info exists sram_reach] } {
+  puts "eco: [buffer_sram_inputs $sram_reach sg13g2_buf_2] SRAM input buffers"
+}
 detailed_placement
 
 # Every net of an instance that is new, gone, resized or moved loses its

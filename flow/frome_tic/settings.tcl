@@ -54,6 +54,9 @@ set skew_trim_buffer sg13g2_buf_4
 set skew_trim_step 0.2
 set insertion_budget 5.1           ;# at every register and macro, both levels
 set skew_budget 0.8
+set clock_floor_skew 0.60          ;# ns, on extracted parasitics, under the latest partition register
+set clock_floor_cell sg13g2_buf_4
+set clock_floor_step 0.15          ;# ns that one floor buffer adds on a leaf net
 
 # REPAIR
 set setup_margin 0.05

@@ -71,7 +71,7 @@ proc iterm_region {iterm} {
 # A read-data pin drives one register, which the placer may put 300 um away
 # beside its logic. Routed round the macro column, such a net loaded the pin
 # with up to 97 fF against the macro's limit of 64. Every read-data net
-# whose load lies further than sram_output_reach from the pin gets a buffer
+# whose load lies further than sram_reach from the pin gets a buffer
 # just outside the pin edge, in the band kept open for the pins' cells.
 proc buffer_sram_outputs {reach buffer} {
   set block [ord::get_db_block]
@@ -106,57 +106,10 @@ proc buffer_sram_outputs {reach buffer} {
   }
   return $added
 }
-set sram_output_reach 100.0
-puts "SRAM output buffers: [buffer_sram_outputs $sram_output_reach sg13g2_buf_2]"
+puts "SRAM output buffers: [buffer_sram_outputs $sram_reach sg13g2_buf_2]"
 
 # SRAM INPUTS
-# The write side the same way: history write data and BIST addresses came
-# from the datapath over 300 um nets and reached the pins with 0.78 ns of
-# slew, where the macros' view allows 0.60. Every input net of a macro whose
-# driver lies further than the reach gets a buffer outside the pin edge, one
-# for the pins of that net on that macro.
-proc buffer_sram_inputs {reach buffer} {
-  set block [ord::get_db_block]
-  set added 0
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    set box [$inst getBBox]
-    set loads {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
-        continue
-      }
-      set driver {}
-      foreach other [$net getITerms] {
-        if { [$other isOutputSignal] } {
-          set driver $other
-        }
-      }
-      if { $driver == {} || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
-        continue
-      }
-      lassign [$iterm getAvgXY] ok px py
-      lassign [$driver getAvgXY] ok dx dy
-      if { [microns [expr {abs($dx - $px) + abs($dy - $py)}]] <= $reach } {
-        continue
-      }
-      dict lappend loads [$net getName] [list $iterm $px $py]
-    }
-    dict for {net pins} $loads {
-      set names [lmap pin $pins {string cat [$inst getName] / [[[lindex $pin 0] getMTerm] getName]}]
-      lassign [lindex $pins 0] iterm px py
-      set y [expr {abs($py - [$box yMin]) < abs($py - [$box yMax]) ? [microns [$box yMin]] - 6.0 : [microns [$box yMax]] + 6.0}]
-      insert_buffer -buffer_cell $buffer -net $net -load_pins $names -location [list [microns $px] $y] \
-        -buffer_name sram_input
-      incr added
-    }
-  }
-  return $added
-}
-puts "SRAM input buffers: [buffer_sram_inputs $sram_output_reach sg13g2_buf_2]"
+puts "SRAM input buffers: [buffer_sram_inputs $sram_reach sg13g2_buf_2]"
 
 # CLOCK GATE CLONES
 # Each clock gate of the RTL serves 32 to 64 registers spread over the

@@ -42,11 +42,14 @@ set closed_layers {Metal2 Metal4}  ;# over the SRAMs
 # PLACEMENT
 set place_density 0.60
 set pin_band 10.0                 ;# open rows along an SRAM pin edge in a channel
+set sram_reach 100.0              ;# um from an SRAM pin to the furthest load before it gets a buffer
 
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8, clock nets included.
-set gate_sinks 4                   ;# sg13g2_slgcp_1 drove 8 registers with up to 0.23 ns of slew
-set gate_span 60.0                 ;# um, across a clock-gate clone's registers
+# sg13g2_slgcp_1 drove 8 registers with up to 220 ps of slew at the typical
+# corner, and 4 registers over nets of 80 to 110 um with up to 160 ps.
+set gate_sinks 3
+set gate_span 50.0                 ;# um, across a clock-gate clone's registers
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_16
 set trunk_spacing 600.0
