@@ -102,7 +102,7 @@ The clone of commit 25857b7 ran from 02:44, with the changes that the first run 
 
 Against the first closing run, the clones of 4 registers took the partition's clock-pin slew from 268 pins at up to 220.5 ps to 12 pins at up to 159.7 ps, the fanout split cleared both tree roots, and the six trim passes took the top's port skew from 0.544 to 0.394 ns and cleared its clock checks. The partition's setup is worse (-0.168 ns against -0.086 ns): the wrap registers still lose setup to their hold mends, and the kernel MAC registers missed again.
 
-The top's gate-level simulation of the final netlist failed in every run. The bench's check of ``out_data`` while ``out_valid`` is low, added in 2731f0a, first failed at the cycle before ``out_valid`` rises, whose vector comes from pipeline registers without reset, so the interface statement was corrected and the check kept to the zero cycles (0e9142a). The rerun then failed at the first valid vector (cycle 19 of ``workload``: ``out_data`` 328a2c9434230fe4 for 30d42c9434180fe4, two 16-bit lanes wrong). The synthesis netlist passes the same runs, the final netlist is proved equal to the RTL by sign-off's ``equiv`` and ``rtl`` checks, and the top of the first closing run, with 442 trim buffers against 912, passed them. A race between clock paths of different depth in a simulation without cell delays is suspected. It was not proven, and the item stays open.
+The top's gate-level simulation of the final netlist failed in every run. The bench's check of ``out_data`` while ``out_valid`` is low, added in 2731f0a, first failed at the cycle before ``out_valid`` rises, whose vector comes from pipeline registers without reset, so the interface statement was corrected and the check kept to the zero cycles (0e9142a). The rerun then failed at the first valid vector (cycle 19 of ``workload``: ``out_data`` 328a2c9434230fe4 for 30d42c9434180fe4, two 16-bit lanes wrong). The synthesis netlist passes the same runs, the final netlist is proved equal to the RTL by sign-off's ``equiv`` and ``rtl`` checks, and the top of the first closing run, with 442 trim buffers against 912, passed them. A race between clock paths of different depth in a simulation without cell delays was suspected. The cause was found afterwards and is not a race: with some random starts the partitions' synchronised reset starts low and gives their flops no reset edge in the simulation (runs/gatesim_reset_edge.rst). The bench was fixed in 664286d.
 
 The own checks on the same databases:
 

@@ -303,3 +303,25 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 182,812
      - closing_runs.rst, release_1.0.rst
+   * - ECO replay of the last partition round and the first top round (scratch, no routing)
+     - both
+     - 6e7845d
+     - ECO repairs on the 25857b7 databases
+     - -0.311 to +0.069 (partition), -0.141 to +0.099 (top)
+     - not read
+     - -0.038 (partition), +0.053 (top)
+     - not run
+     - not run
+     - not read
+     - closing_runs.rst
+   * - gate-level simulation of the release layout with the fixed bench
+     - both
+     - 664286d
+     - sign-off gatesim, bench, coverage, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - gatesim_reset_edge.rst
