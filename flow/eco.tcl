@@ -9,7 +9,12 @@ if { [info exists ::env(PHASE_DIR)] } {
 read_libraries {slow fast}
 set source $::env(ECO_SOURCE)
 read_db $::env(LEVEL_DIR)/$source.odb
+# Nets that the repairs split or rejoin have no extracted parasitics. Without
+# a placement estimate underneath the SPEF the resizer read them as wire load
+# models (EST-0027), with no wire at all: one round's repair read +0.32 ns on
+# a path that read +0.04 ns with the old extraction put back.
 set_wire_parasitics
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_DIR)/${source}_$corner.spef
 }
@@ -29,11 +34,11 @@ set reports $::env(LEVEL_DIR)/reports
 # REPAIR
 # Long nets that go around the SRAM column or over it read far worse once
 # extracted than at global route, so the repairs run once more on the
-# extracted parasitics of the routed design, in rounds. A net whose driver
-# is resized loses its extracted parasitics and is estimated from placement,
-# which reads a wire round the column as a straight one. On the partition a
-# round's repair read +0.02 to +0.06 ns where the next extraction read -0.13
-# to -0.48 ns, so setup is repaired here to a margin of that size.
+# extracted parasitics of the routed design, in rounds. A net that a repair
+# splits or rejoins is estimated from placement, which reads a wire round the
+# column as a straight one. On the partition a round's repair read +0.02 to
+# +0.07 ns where the next extraction read -0.13 to -0.57 ns, so setup is
+# repaired here to a margin of that size.
 if { ![info exists eco_setup_margin] } {
   set eco_setup_margin $setup_margin
 }
@@ -208,7 +213,26 @@ puts "eco: $stepped delay cells stepped down on setup paths"
 if { [info exists sram_reach] } {
   puts "eco: [buffer_sram_inputs $sram_reach sg13g2_buf_2] SRAM input buffers"
 }
+
+# LEGALISATION
+# Legalising around the new and resized cells moved 266 cells that no repair
+# had touched, by up to 96 um, and their rerouted nets came out 20 to 50%
+# heavier. That cost the kernel MAC's worst path 0.38 ns in one round. The
+# unchanged cells are locked while the others are legalised.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
+       && [lrange [dict get $before $name] 0 2] == [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] unchanged cells held in place"
 
 # Every net of an instance that is new, gone, resized or moved loses its
 # wires, so that the router joins it afresh.
