@@ -83,10 +83,12 @@ estimate_parasitics -global_routing
 
 # REPAIR
 # Two rounds, since buffers from the first get their real routes only in the
-# incremental route.
+# incremental route. Setup is repaired without removing rebuffer chains here:
+# on the global route the removal joined nets whose routes no longer met,
+# and the parasitics update stopped with GRT-0267 (net _03607_ at 39c7a85).
 repair_design -slew_margin 20 -cap_margin 20
 for {set round 0} {$round < 2} {incr round} {
-  repair_setup $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
