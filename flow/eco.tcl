@@ -139,29 +139,36 @@ puts "eco: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3
 # HOLD LEFTOVERS
 # repair_timing -hold gives up on some endpoints (RSZ-0064), among them the
 # wrap feedthrough's capture registers at -0.11 to -0.08 ns. Each of them
-# gets a buffer in front of its pin, provided its setup slack can take it.
-# A delay cell there cost the wrap registers 0.6 ns at the slow corner for
-# about 0.1 ns at the fast one, and left them 0.09 ns short of setup once
-# extracted, so the smallest buffer serves instead. The endpoints are listed
-# first, since a timing query in between invalidates the path list.
+# gets buffers in front of its pin, up to three, while its setup slack can
+# take them. A delay cell there cost the wrap registers 0.6 ns at the slow
+# corner for about 0.1 ns at the fast one, and left them 0.09 ns short of
+# setup once extracted, so the smallest buffer serves instead. One buffer
+# left neighbours[4] at -0.078 ns with 0.54 ns of setup slack. The endpoints
+# are listed first, since a timing query in between invalidates the path
+# list.
 set hold_mend_cell sg13g2_buf_1
 set hold_mend_setup_room 0.25       ;# ns, the cell's slow delay and a margin
-set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 \
+set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
   -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
 set mended 0
 foreach name $endpoints {
-  set pin [get_pins $name]
-  if { [get_property $pin slack_max] < $hold_mend_setup_room } {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
     continue
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $hold_mend_cell -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins [list $name] -location [list [microns $x] [microns $y]] \
-    -buffer_name hold_mend -net_name hold_mend_net
-  incr mended
+  for {set count 0} {$count < 3} {incr count} {
+    if { [get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $hold_mend_setup_room } {
+      break
+    }
+    insert_buffer -buffer_cell $hold_mend_cell -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list $name] -location [list [microns $x] [microns $y]] \
+      -buffer_name hold_mend -net_name hold_mend_net
+    incr mended
+  }
 }
-puts "eco: $mended hold endpoints mended"
+puts "eco: $mended hold mends"
 
 # HOLD PADDING ON SETUP PATHS
 # Hold repair pads the wrap feedthrough's capture registers at the fast
