@@ -120,13 +120,15 @@ repair_design -slew_margin 20 -cap_margin 20
 # load pin (RSZ-0074). On the top's last round this was a delay cell's A pin
 # at y 35.43 to 36.10 um, across a gcell edge at 36.0 um, which the router
 # reaches from the lower gcell while the resizer looks in the upper one, and
-# other nets followed once it was held. The round then repairs setup again
-# by sizing and pin swaps alone, and says so. Any other error stops it.
+# other nets followed once it was held. The same moves stopped the top's
+# first round with GRT-0703 (no routed segment at a pin) at 39c7a85. The
+# round then repairs setup again by sizing and pin swaps alone, and says so.
+# Any other error stops it.
 utl::teeStringBegin
 set failed [catch {repair_setup $eco_setup_margin} message]
 set log [utl::teeStringEnd]
 if { $failed } {
-  if { ![regexp {RSZ-0074\] [^\n]*} $log reason] } {
+  if { ![regexp {(?:RSZ-0074|GRT-0703)\] [^\n]*} $log reason] } {
     error "setup repair failed: $message"
   }
   puts "eco: setup repair again by sizing and pin swaps, after $reason"
