@@ -12,9 +12,12 @@ read_db $::env(LEVEL_DIR)/$source.odb
 # Nets that the repairs split or rejoin have no extracted parasitics. Without
 # a placement estimate underneath the SPEF the resizer read them as wire load
 # models (EST-0027), with no wire at all: one round's repair read +0.32 ns on
-# a path that read +0.04 ns with the old extraction put back.
+# a path that read +0.04 ns with the old extraction put back. The top leaves
+# it out, since with it every setup repair there stopped with GRT-0703.
 set_wire_parasitics
-estimate_parasitics -placement
+if { ![info exists eco_placement_estimate] || $eco_placement_estimate } {
+  estimate_parasitics -placement
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_DIR)/${source}_$corner.spef
 }

@@ -61,6 +61,7 @@ set clock_floor_step 0.15          ;# ns that one floor buffer adds on a leaf ne
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
+set eco_placement_estimate 0
 
 # ROUTE
 set antenna_iterations 5
