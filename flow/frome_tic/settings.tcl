@@ -63,6 +63,13 @@ set setup_margin 0.05
 set hold_margin 0.05
 set eco_placement_estimate 0
 
+# The top repairs setup without removing rebuffer chains. On the global route
+# and on the routed database the removal joined nets whose routes no longer
+# met, and stopped the parasitics update with GRT-0267 and GRT-0703.
+proc repair_setup {margin args} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$args
+}
+
 # ROUTE
 set antenna_iterations 5
 set route_start_slack -0.3
