@@ -478,7 +478,7 @@ The views have known weaknesses:
 Open items
 ----------
 
-Both levels fail sign-off in the closing run, and DRC and LVS are clean at both. The partition passes 25 checks, with slack, clocks and electrical open on the pending list, and fails the record check because its main figures moved from the recorded run. The top passes 24 checks and fails gate-level simulation and the record check. Its slack and electrical checks failed only because their pending rows had nothing left under them, and those rows have since been removed. The first six rows below are the pending list of sign-off as it stands.
+Both levels fail sign-off in the closing run, and DRC and LVS are clean at both. The partition passes 25 checks, with slack, clocks and electrical open on the pending list, and fails the record check because its main figures moved from the recorded run. The top passes 24 checks and fails gate-level simulation and the record check. Its slack and electrical checks failed only because their pending rows had nothing left under them, and those rows have since been removed. The first six rows below were the pending list of sign-off at release 1.0. After the third closing run only the partition's setup on the wrap feedthrough, the top's ``levels`` and the mutant tool row are pending (signoff/pending, runs/closing_runs.rst), and the gate-level failure was a bench fault (runs/gatesim_reset_edge.rst).
 
 .. list-table::
    :header-rows: 1

@@ -111,3 +111,92 @@ The own checks on the same databases:
 - Flat timing, every driver annotated: FAIL. Setup -0.348 ns on 59 endpoints at the slow corner in ``func`` and ``mbist`` (12 in each partition, mostly the kernel MAC's ``high_partial`` registers, and 11 at the top); hold -0.024 ns on 4 top output registers (``out_data``) at the fast corner and -0.014 ns on one at the slow corner, in every mode. The partitions' timing views carry no OCV derate, so the top's own sign-off saw neither.
 - Clock-tree report: FAIL. Skew across both levels 1.018 ns at the slow corner (limit 0.8), from the top's ``out_data`` registers at 2.571 ns to partition 3's kernel MAC at 3.589 ns; the partitions' registers span 2.98 to 3.59 ns, the top's 2.57 to 3.31 ns. 0.399 ns at the fast corner. Insertion 3.589 and 1.579 ns, within 5.1 ns.
 - The flat timing's bad input failed on the dropped nets as it must. The clone's Makefile stopped after the flat timing failed, so the clock-tree report and that bad input were run by hand on the same databases.
+
+Third closing run (6e7845d to 256998c)
+--------------------------------------
+
+This session changed the flow at the causes that the second closing run left: SRAM inputs buffered whenever any load on the net is far, clock-gate clones of 3 registers within 50 um, useful skew on extracted parasitics in the partition's first ECO round, delay cells stepped down on setup paths while hold keeps its margin, and top registers held within 0.6 ns of the latest partition register on extracted parasitics (6e7845d). The bench's reset was fixed for the gate-level failure (664286d, runs/gatesim_reset_edge.rst). Three runs followed:
+
+- closing3, a fresh clone of 6e7845d with an empty build folder, from 05:58. The partition's ECO rounds diverged as before (route -0.675 ns, rounds repaired to +0.12, +0.11 and +0.07 ns and extracted at -0.528 and -0.534 ns), each round took 36 minutes with up to four detailed routes for antennas, and the run was stopped in the third round at 08:08 once the cause was found (runs/ftic_phase_eco_convergence.rst).
+- closing4, 39c7a85, with the ECO fix. Its build folder took closing3's partition stages up to the routed database, whose inputs are byte for byte the same at both commits, so every stage hash matched. The three ECO rounds took 13 minutes together. A sign-off of the partition's slack, clocks, electrical and LVS alone met setup, clock-pin slew, SRAM slews and LVS, and missed hold by 0.046 ns on ``neighbours[4]``. The top stopped twice, in its global-route repair with GRT-0267 (fixed in 9b3fea2) and in its first ECO round with GRT-0703.
+- closing5, the run recorded below. The partition's ECO ran at 8afc40c on closing4's routed database, and was repeated with an identical result at 8a7760f. The top was built at 256998c, whose changes touch only top files and the handling of two resizer errors that the partition never met. The layout stages ran with ``make top`` on 8 threads, and the sign-off of each level ran with ``--record``, by hand, since the record's figures had moved. The own checks ran with the commands of ``make signoff``.
+
+The top needed three changes on the way, each from a stopped run: its global-route repair and its ECO no longer remove rebuffer chains, whose removal joined nets whose global routes no longer met (GRT-0267, then GRT-0703 after the ECO's repair itself had finished), and the ECO handles GRT-0703 in setup repair as it already did RSZ-0074, by repairing again with sizing and pin swaps and saying so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ftic_phase
+     - frome_tic
+   * - Verdict (``--record`` run)
+     - SIGNOFF OPEN: 27 passed, slack open
+     - SIGNOFF OPEN: 28 passed, levels open
+   * - Setup, slow (ns)
+     - -0.059 on 3 endpoints (``wrap_e_in`` to ``neighbours[5]``, ``[2]`` and ``[3]``)
+     - +0.282
+   * - Hold, fast (ns)
+     - +0.065
+     - +0.065
+   * - Clock-pin slew, typical
+     - 120.7 ps, met
+     - 105.1 ps, met
+   * - Fanout, slew and capacitance
+     - met
+     - met
+   * - Port skew, slow (ns)
+     - 0.353
+     - 0.138
+   * - Cell area (um2) and utilization
+     - 363,631 and 70.2%
+     - 178,898
+   * - Power (mW) and static IR drop
+     - 39.19, 0.081%
+     - 169.49 for the whole block, 0.94% (VDD), 0.48% (VSS)
+   * - Mutants
+     - pass
+     - 26 of 30, survivor 13 set aside in this run
+   * - DRC, LVS
+     - clean
+     - clean (DRC in 11 minutes)
+
+Timing through the stages, slow corner, ``func`` (the flow's own figures, with the kit's Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ftic_phase (ns)
+     - frome_tic (ns)
+   * - Placement
+     - -0.031
+     - -0.064
+   * - Clock tree
+     - -0.037
+     - +0.042
+   * - Global route, after repair
+     - -0.437
+     - -0.011
+   * - Route, extracted
+     - -0.675
+     - -0.546
+   * - ECO rounds, start of each, extracted
+     - -0.166, -0.211 (after the first and second)
+     - +0.041 (after the first)
+   * - Final, extracted
+     - -0.127
+     - +0.104
+
+The partition's three misses are the wrap feedthrough's capture registers. Each path runs from the east pin across the partition to a register at the west edge, and hold repair put a ``sg13g2_dlygate4sd3_1`` at the pin that drives the 1 mm wire: 0.93 ns at the slow corner into 51 fF, followed by a ``sg13g2_buf_4`` with 96 fF. The input's hold budget of -0.7 ns needs the padding, and a delay cell driving the wire costs about 2.5 times as much at the slow corner as it gives at the fast one. In the flat timing, where the neighbouring partition drives the same paths, they meet setup. The kernel MAC's ``high_partial`` registers, the worst endpoints of the release, meet setup at sign-off.
+
+The flow reads 0.1 to 0.2 ns worse setup than sign-off on the same databases, because it uses the kit's standard-cell Liberty (revision 0.1.4) and sign-off the flow platform's (revision 0.1.3), whose cells are about 3.6% faster at the slow corner on the MAC paths. The parasitics agree: on the release databases the flow's SPEF and sign-off's give the same slack in the flow's timing.
+
+The own checks on the same databases:
+
+- Floorplan: PASS (52.5%). Scan shift: PASS, partition chains of 514, 514, 514 and 512 flops and top chains of 2,056, 2,056, 2,056, 2,048, 990 and 94. Four-state reset: PASS.
+- Strict antenna check of the top's GDS: PASS, no ratio over 220, 7.6 minutes. The drawn bad input failed as it must.
+- Clock-tree report: PASS. Skew across both levels 0.713 ns at the slow corner (limit 0.8; 1.018 ns at 25857b7), the top's registers from 2.926 to 3.387 ns and the partitions' from 2.941 to 3.639 ns; 0.344 ns at the fast corner. Insertion 3.639 and 1.595 ns. The ECO's clock floor added 114 and 9 buffers on the top's leaf nets.
+- Flat timing, every driver annotated (106,363): FAIL on setup, -0.127 ns on 8 endpoints at the slow corner in ``func`` and ``mbist``, two in each partition, ``regressor[41]`` to the kernel MAC's ``high_partial[66]`` and ``[60]``. It reads the kit's Liberty, like the flow. Hold is met in every mode at both corners (+0.046 ns), where it missed by 0.024 ns on four ``out_data`` registers at 25857b7. The top has no failing endpoint.
+- The flat timing's bad input failed on the dropped nets as it must.
+
+Not run in this session: ``make handoff`` on these databases (the hand-off views of release 1.0 stay those of 25857b7), and ``make signoff`` end to end in one fresh clone of the final commit.

@@ -325,3 +325,47 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - not run
      - not read
      - gatesim_reset_edge.rst
+   * - closing3, fresh clone, make signoff (stopped in the partition's third ECO round)
+     - ftic_phase
+     - 6e7845d
+     - second ECO round
+     - -0.534
+     - not read
+     - not read
+     - 0
+     - not run
+     - 672,752 (global route)
+     - closing_runs.rst, ftic_phase_eco_convergence.rst
+   * - closing4, ECO fix on closing3's routed partition; top stopped (GRT-0267, GRT-0703)
+     - ftic_phase
+     - 39c7a85
+     - GDS, views, sign-off of slack, clocks, electrical and LVS
+     - met at sign-off (flow -0.210)
+     - not read
+     - -0.046 (neighbours[4])
+     - 0
+     - 0
+     - not read
+     - closing_runs.rst, ftic_phase_eco_convergence.rst
+   * - closing5, partition ECO on closing4's routed database, full sign-off with --record, own checks
+     - ftic_phase
+     - 8afc40c (ECO repeated at 8a7760f)
+     - GDS, views, full sign-off, record, own checks
+     - -0.059
+     - -0.134
+     - +0.065
+     - 0
+     - 0
+     - 363,631
+     - closing_runs.rst
+   * - closing5, top built with make top, full sign-off with --record, own checks
+     - frome_tic
+     - 256998c
+     - GDS, full sign-off, record, own checks
+     - +0.282
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 178,898
+     - closing_runs.rst

@@ -3,33 +3,33 @@ frome_tic,bench_cycles,4532
 frome_tic,bench_latency_cycles,12
 frome_tic,bench_latency_spread_cycles,0
 frome_tic,bench_samples_per_cycle,4
-frome_tic,cell_area_um2,182812
+frome_tic,cell_area_um2,178898
 frome_tic,core_area_um2,4.86279e+06
 frome_tic,die_area_um2,4.90685e+06
-frome_tic,excepted_endpoints,2716
+frome_tic,excepted_endpoints,2720
 frome_tic,exceptions,27
-frome_tic,hold_slack_ns,0.063642
+frome_tic,hold_slack_ns,0.064883
 frome_tic,max_delays_ns,7.5
 frome_tic,period_ns,7.5
-frome_tic,power_mw,168.482
-frome_tic,setup_slack_ns,0.148176
+frome_tic,power_mw,169.493
+frome_tic,setup_slack_ns,0.281688
 frome_tic,synth_cells,6892
-frome_tic,timed_endpoints,13192
-frome_tic,wire_length_um,823400
+frome_tic,timed_endpoints,13200
+frome_tic,wire_length_um,814336
 ftic_phase,bench_cycles,4532
 ftic_phase,bench_latency_cycles,12
 ftic_phase,bench_latency_spread_cycles,0
 ftic_phase,bench_samples_per_cycle,4
-ftic_phase,cell_area_um2,360008
+ftic_phase,cell_area_um2,363631
 ftic_phase,core_area_um2,963192
 ftic_phase,die_area_um2,980066
-ftic_phase,excepted_endpoints,1596
+ftic_phase,excepted_endpoints,1656
 ftic_phase,exceptions,13
-ftic_phase,hold_slack_ns,0.043221
+ftic_phase,hold_slack_ns,0.064613
 ftic_phase,max_delays_ns,7.5
 ftic_phase,period_ns,7.5
-ftic_phase,power_mw,38.8176
-ftic_phase,setup_slack_ns,-0.16832
+ftic_phase,power_mw,39.1869
+ftic_phase,setup_slack_ns,-0.058611
 ftic_phase,synth_cells,17647
-ftic_phase,timed_endpoints,20975
-ftic_phase,wire_length_um,1.63769e+06
+ftic_phase,timed_endpoints,21200
+ftic_phase,wire_length_um,1.6334e+06

@@ -4,34 +4,35 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 ![Top level, routed](runs/frome_tic_routed.png)
 
-**The design is not signed off.** Release 1.0 is the closing run of commit 25857b7 (runs/closing_runs.rst, runs/release_1.0.rst): both levels from RTL to GDS in a fresh clone with an empty build folder, the full sign-off of each and the own checks. Both layouts are DRC and LVS clean. The partition's sign-off is OPEN (25 passed) on setup (-0.168 ns on 4 endpoints), clock-pin slew (12 of 2,054 pins at up to 160 ps) and 4 SRAM input slews. The top's sign-off is OPEN (26 passed) on the gate-level simulation of its final netlist, whose first valid vector is wrong in every run (cause not found), on its mutant score, which depends on whether one of the check's own proofs finishes in time, and on the partition's misses. Every sign-off miss is in signoff/pending with its figure and cause. Of the own checks, flat timing across both levels misses setup by 0.348 ns and hold by 0.024 ns, and the clock skew across both levels is 1.018 ns against 0.8 ns; floorplan, scan shift, four-state reset and the strict antenna check pass. The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
+**The design is not signed off.** The latest closing run is closing5 (runs/closing_runs.rst, "Third closing run"): the partition at commit 8a7760f (its stages up to the routed database taken from an earlier run with the same inputs), the top at commit 256998c, which changed only top files, the full sign-off of each level with `--record`, and the own checks. Both layouts are DRC and LVS clean. The top's sign-off is OPEN with 28 checks passed and only `levels` open, which follows the partition. The partition's sign-off is OPEN with 27 checks passed and only `slack` open: setup misses by 0.059 ns on 3 endpoints, the capture registers of the wrap feedthrough, whose hold padding at the east pin drives a 1 mm wire. Every sign-off miss is in signoff/pending with its figure and cause. Of the own checks, floorplan, scan shift, four-state reset, strict antennas and the clock insertion and skew across both levels (0.713 ns against 0.8 ns) pass. Flat timing across both levels meets hold and misses setup by 0.127 ns on 8 kernel MAC endpoints, two in each partition. It reads the kit's Liberty, which is about 3.6% slower than the one that sign-off reads. Release 1.0 (commit 25857b7, runs/release_1.0.rst) is still the last hand-off, since the hand-off views were not rebuilt on closing5. The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
 
 ## Targets
 
-Each figure names the run and commit that made it. runs/runs.rst has every run; runs/closing_runs.rst has both closing runs (d475ab2 and 25857b7).
+Each figure names the run and commit that made it. runs/runs.rst has every run; runs/closing_runs.rst has the closing runs (d475ab2, 25857b7 and closing5). closing5 is the partition of 8a7760f and the top of 256998c, signed off with `--record`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition: -0.168 ns on 4 endpoints (wrap feedthrough capture registers and two kernel MAC registers); top: +0.148 ns on the partition's views; flat across both levels: -0.348 ns on 59 endpoints (48 in the partitions, mostly the kernel MAC registers, and 11 at the top) | closing run, 25857b7: full sign-off of each level, make flat-timing |
-| Hold | fast corner, every mode | partition +0.043 ns; top +0.064 ns; flat -0.024 ns on 4 top output registers (out_data) at the fast corner, missed | same run |
-| Register port clock | 25 MHz, asynchronous | met at both levels | same run |
-| Scan shift | 25 MHz | met at both levels; every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94) | same run, check-scan-shift |
-| Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, 2d3ee06 |
-| Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, 2d3ee06 |
-| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.589 ns slow, 1.579 ns fast | make clock-tree-report (flat, extracted), 25857b7 |
-| Clock skew | at most 0.8 ns across both levels | 1.018 ns slow (missed; top registers 2.57 to 3.31 ns, partitions 2.98 to 3.59 ns), 0.399 ns fast | make clock-tree-report, 25857b7 |
-| Clock-pin slew | at most 150 ps at the typical corner | top met; partition 159.7 ps on 12 of 2,054 pins (missed; 220.5 ps on 268 pins at d475ab2) | full sign-off, 25857b7 |
-| Starting utilization | 52% in partitions | 52.5% | check-floorplan on the placed partition, 25857b7 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.079%; top 0.88% at the strap ends | full sign-off, 25857b7 |
-| Power | reported | partition 38.8 mW on the workload; whole block 168.5 mW (four partitions included) | full sign-off, 25857b7 |
-| Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL | synth, 25857b7 |
-| Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | floorplan, 25857b7 |
-| DRC, LVS | clean, no waiver | clean at both levels | full sign-off, 25857b7 |
-| Antennas across the partition edge | the kit's rules | no ratio over 220; one input at 214.2 (a hold cell at the top, which may stand) | check-antenna-strict (own check, standing in for sign-off, which does not see them), 25857b7 |
-| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three; 4 scan chains per partition and 6 at the top | full sign-off, 25857b7 |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | CI, 2d3ee06 |
+| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition: -0.059 ns on 3 endpoints (wrap feedthrough capture registers), missed; top: +0.282 ns on the partition's views; flat across both levels: -0.127 ns on 8 endpoints (kernel MAC, two in each partition; the flat check reads the kit's Liberty, sign-off the platform's), missed | closing5: full sign-off of each level, flat-timing |
+| Hold | fast corner, every mode | partition +0.065 ns; top +0.065 ns; flat +0.046 ns | closing5 |
+| Register port clock | 25 MHz, asynchronous | met at both levels | closing5 |
+| Scan shift | 25 MHz | met at both levels; every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94) | closing5, check-scan-shift |
+| Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, closing5 sign-off |
+| Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, closing5 sign-off |
+| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.639 ns slow, 1.595 ns fast | clock-tree-report (flat, extracted), closing5 |
+| Clock skew | at most 0.8 ns across both levels | 0.713 ns slow (top registers 2.93 to 3.39 ns, partitions 2.94 to 3.64 ns), 0.344 ns fast; 1.018 ns at 25857b7 | clock-tree-report, closing5 |
+| Clock-pin slew | at most 150 ps at the typical corner | partition 120.7 ps, top 105.1 ps | full sign-off, closing5 |
+| Starting utilization | 52% in partitions | 52.5% | check-floorplan on the placed partition, closing5 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.081%; top 0.94% (VDD) and 0.48% (VSS) at the strap ends | full sign-off, closing5 |
+| Power | reported | partition 39.2 mW on the workload; whole block 169.5 mW (four partitions included) | full sign-off, closing5 |
+| Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL; 24,026 and 11,879 placed | closing5 |
+| Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | closing5 |
+| DRC, LVS | clean, no waiver | clean at both levels | full sign-off, closing5 |
+| Antennas across the partition edge | the kit's rules | no ratio over 200 in the top's GDS | check-antenna-strict (own check, standing in for sign-off, which does not see them), closing5 |
+| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three; 4 scan chains per partition and 6 at the top | full sign-off, closing5 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | full sign-off, closing5 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition met; top 26 of 30 in closing5 with survivor 13 set aside, 25 of 30 in CI runs where it is not (tool row in signoff/pending) | closing5, CI |
 
-Open items are listed in signoff/pending. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
+Open items are listed in signoff/pending. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is about 3.6% faster on the kernel MAC paths at the slow corner. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
 
 ## Repository
 
