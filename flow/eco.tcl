@@ -141,47 +141,6 @@ unset_dont_use $small_buffers
 repair_timing -hold -hold_margin $hold_margin
 puts "eco: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
-# HOLD CELLS ON LONG WIRES
-# Hold repair put a delay cell at the wrap feedthrough's east pin, where it
-# drove the 1 mm wire across the partition: 0.93 ns at the slow corner into
-# 51 fF, and neighbours[5] missed setup by 0.059 ns. A delay cell on a path
-# under the setup margin whose loads lie further than the reach gets a
-# buffer beside it to drive the wire. Hold mends below take up what it
-# costs at the fast corner.
-set hold_wire_reach 100.0           ;# um from the delay cell to its furthest load
-set hold_drive_cell sg13g2_buf_8
-set delay_cells {}
-foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { ![$pin is_top_level_port] && [get_property $pin direction] == "output"
-         && [string match sg13g2_dlygate* [get_property [get_cells -of_objects $pin] ref_name]] } {
-      lappend delay_cells [get_full_name [get_cells -of_objects $pin]]
-    }
-  }
-}
-set driven 0
-foreach name [lsort -unique $delay_cells] {
-  set inst [$block findInst $name]
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  lassign [$output getAvgXY] ok dx dy
-  set far 0.0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] ok x y
-      set far [expr {max($far, [microns [expr {abs($x - $dx) + abs($y - $dy)}]])}]
-    }
-  }
-  if { $far > $hold_wire_reach } {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $hold_drive_cell -net [$net getName] -location [list [microns $x] [microns $y]] \
-      -buffer_name hold_drive
-    incr driven
-  }
-}
-puts "eco: $driven delay cells relieved of long wires"
-
 # HOLD LEFTOVERS
 # repair_timing -hold gives up on some endpoints (RSZ-0064), among them the
 # wrap feedthrough's capture registers at -0.11 to -0.08 ns. Each of them
