@@ -199,4 +199,6 @@ The own checks on the same databases:
 - Flat timing, every driver annotated (106,363): FAIL on setup, -0.127 ns on 8 endpoints at the slow corner in ``func`` and ``mbist``, two in each partition, ``regressor[41]`` to the kernel MAC's ``high_partial[66]`` and ``[60]``. It reads the kit's Liberty, like the flow. Hold is met in every mode at both corners (+0.046 ns), where it missed by 0.024 ns on four ``out_data`` registers at 25857b7. The top has no failing endpoint.
 - The flat timing's bad input failed on the dropped nets as it must.
 
+A fourth run, closing6 (a03c910), tried one more fix for the wrap feedthrough: in each ECO round a delay cell on a path under the setup margin whose loads lie over 100 um away got a ``sg13g2_buf_8`` beside it to drive the wire. Replayed on the last round of closing5 it took ``neighbours[5]`` to +0.23 ns of setup with +0.07 ns of hold in the flow's timing. In the full run the rounds relieved 8, 0 and 3 delay cells but added 1, 14 and 9 hold mends, and the sign-off of the partition's slack read -0.103 ns on 3 endpoints (``neighbours[2]``, ``[3]`` and ``[9]``). The path to ``neighbours[2]`` ended with two ``sg13g2_dlygate4sd3_1`` (0.80 and 0.74 ns) and two mend buffers, and kept +0.219 ns of hold at sign-off (+0.188 ns in the flow's timing): pads from an earlier round were left in place after later rounds raised hold. The change was reverted (340848e) and the top of closing6 was stopped. This is the third attempt on these paths in this session, after the hold mends of 8afc40c and the delay-cell step-down of 6e7845d, so the row stays open with closing5's figure. A fix would have to take pads out again once a round leaves more hold than the margin, or move the capture register to the east edge.
+
 Not run in this session: ``make handoff`` on these databases (the hand-off views of release 1.0 stay those of 25857b7), and ``make signoff`` end to end in one fresh clone of the final commit.

@@ -369,3 +369,14 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 178,898
      - closing_runs.rst
+   * - closing6, delay-cell drive buffers in the ECO (reverted), top stopped
+     - ftic_phase
+     - a03c910
+     - final, sign-off of slack
+     - -0.103
+     - -0.184
+     - not read
+     - 0
+     - not run
+     - not read
+     - closing_runs.rst
