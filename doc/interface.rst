@@ -466,4 +466,4 @@ Resets
    * - both
      - As each alone
 
-No port accepts a transfer while the logic behind it is in reset. Reference words on cycles in which ``rst_n`` is asserted, or in the two cycles of its synchronizer after release, are ignored and not counted. ``ref_valid`` and the sub-ADC words are ignored while ``rst_n`` is asserted, and ``reg_ack`` never rises while either domain is in reset. A request in the first ``reg_clk`` cycle after ``reg_rst_n`` is released, or in the first ``clk`` cycle after ``rst_n`` is released, is accepted normally. In ``test_mode`` the synchronizers are bypassed, so cycle 0 ends with the first rising edge of ``clk`` after ``rst_n`` rises.
+No port accepts a transfer while the logic behind it is in reset. Reference words on cycles in which ``rst_n`` is asserted, or in the two cycles of its synchronizer after release, are ignored and not counted. ``ref_valid`` and the sub-ADC words are ignored while ``rst_n`` is asserted, and ``reg_ack`` never rises while either domain is in reset. A request in the first ``reg_clk`` cycle after ``reg_rst_n`` is released, or in the first ``clk`` cycle after ``rst_n`` is released, is accepted normally. In ``test_mode`` the synchronizers are bypassed, so cycle 0 ends with the first rising edge of ``clk`` after ``rst_n`` rises. ``rst_n`` then resets every ``clk`` register directly, so it may also be pulsed while ``clk`` is held between two rising edges.

@@ -139,6 +139,7 @@ class Case:
         self.test_mode = False
         self.filled = False
         self.reset_offsets = {}
+        self.reset_pulses = set()
         self.kernel_reads = []
 
     # STIMULUS
@@ -150,6 +151,15 @@ class Case:
             self.rst[cycle] = 0
         if offset:
             self.reset_offsets[first] = offset
+
+    def pulse(self, cycle):
+        """Pulses rst_n for one period while clk is held high after the edge
+        that ends cycle, so no edge falls inside the pulse. The model sees a
+        test_mode reset of cycle alone, and vector 0 is the next cycle."""
+        if not self.test_mode:
+            raise ValueError("a reset pulse between edges needs test_mode")
+        self.rst[cycle] = 0
+        self.reset_pulses.add(cycle)
 
     def release_of(self, cycle):
         """Bench cycle of vector 0 for the release in force at cycle."""
@@ -480,7 +490,9 @@ class Case:
             rows.append(word)
             if rst_n != level:
                 offset = 0 if rst_n else self.reset_offsets.get(cycle, 0)
-                events.append((cycle, EVENT_RESET, rst_n | offset << 8))
+                pulse = int(not rst_n and cycle in self.reset_pulses)
+                events.append((cycle, EVENT_RESET,
+                               rst_n | offset << 8 | pulse << 12))
                 level = rst_n
             if ref_valid:
                 events.append((cycle, EVENT_REFERENCE, ref_data))
@@ -1400,6 +1412,20 @@ def test_mode():
     case.follow(both)
     case.read(CONTROL, budget=140)
     case.read(LMS_STEP)
+
+    # rst_n pulsed between two edges in live traffic, with a kernel in use
+    case.swap(index)
+    case.write(CONTROL, 2, effect=[("control", 2)])
+    case.write(LMS_STEP, 11, effect=[("step", 11)])
+    start = case.cursor + 20
+    case.reference_group(start, 0, 24, model.DEFAULT_DELAY, truth)
+    pulse = quiet_reset(case, start + 200)
+    case.pulse(pulse)
+    case.refs_between(pulse, case.length)
+    case.at(pulse + 20)
+    case.read(CONTROL)
+    case.read(LMS_STEP)
+    case.read(KERNEL_INDEX)
     case.end()
     return case
 

@@ -91,7 +91,9 @@ module ftic_tb;
     // Stimulus and expectation rows carry a repeat count in their top 16 bits.
     // Events are the cycles of reference words and of rst_n changes. A reset
     // event carries the level in bit 0 and, in bits 11:8, how many sixteenths
-    // of a period after the falling clock edge rst_n falls.
+    // of a period after the falling clock edge rst_n falls. Bit 12 asks for a
+    // pulse instead, for test_mode only: rst_n falls after the next rising
+    // edge and rises one period later, while clk is held high.
     // Info holds the length, the host operations, the cycle limit and the
     // options (bit 0 test_mode, bit 1 kernel macros filled at power-up).
     logic [71:0]  stim        [STIM_DEPTH];
@@ -209,11 +211,15 @@ module ftic_tb;
         test_mode = case_test_mode;
     end
 
+    bit clock_held;
+
     initial begin
+        clock_held = 0;
         #(period_ns / 2.0);
         forever begin
             clk = 1;
             #(period_ns / 2.0);
+            wait (!clock_held);
             clk = 0;
             #(period_ns / 2.0);
         end
@@ -279,6 +285,7 @@ module ftic_tb;
     localparam logic [3:0] EVENT_REFERENCE = 4'h2;
 
     int reset_offset;
+    bit reset_pulse;
 
     task automatic check_reset_outputs();
         if (out_valid !== 1'b0)
@@ -295,6 +302,20 @@ module ftic_tb;
         check_reset_outputs();
     endtask
 
+    // The registers clear on the pulse itself, with no edge to load them.
+    task automatic pulse_reset();
+        clock_held = 1;
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 0;
+        #0.1;
+        check_reset_outputs();
+        #(period_ns);
+        rst_n = 1;
+        #(period_ns / 4.0);
+        clock_held = 0;
+    endtask
+
     int stim_row;
     int stim_left;
     int expect_row;
@@ -305,6 +326,7 @@ module ftic_tb;
     initial begin
         event_row = 0;
         reset_offset = 0;
+        reset_pulse = 0;
         stimulus_rst_n = 0;
         lane_switched = 0;
         all_switched = 0;
@@ -351,6 +373,7 @@ module ftic_tb;
                 if (events[event_row][19:16] == EVENT_RESET) begin
                     stimulus_rst_n = events[event_row][0];
                     reset_offset = events[event_row][11:8];
+                    reset_pulse = events[event_row][12];
                 end
                 else if (events[event_row][19:16] == EVENT_REFERENCE) begin
                     reference = 1;
@@ -374,7 +397,11 @@ module ftic_tb;
         adc3_data <= words[55:42];
         ref_data <= reference_data;
         ref_valid <= reference;
-        if (rst_n && !stimulus_rst_n && reset_offset != 0) begin
+        if (rst_n && !stimulus_rst_n && reset_pulse) begin
+            fork
+                pulse_reset();
+            join_none
+        end else if (rst_n && !stimulus_rst_n && reset_offset != 0) begin
             fork
                 late_reset(reset_offset);
             join_none
