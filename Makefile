@@ -315,7 +315,9 @@ ci-flow: check-floorplan check-floorplan-bad check-timing-bad
 # Both levels to GDS, the full sign-off of each, then the own checks on the
 # final databases with the flow's extracted parasitics. Every
 # step runs, and the target fails if any did.
-SIGNOFF_FULL = signoff run -j $(NUM_CORES)
+# A closing run renews runs/signoff.csv with SIGNOFF_RECORD=--record.
+SIGNOFF_RECORD ?=
+SIGNOFF_FULL = signoff run -j $(NUM_CORES) $(SIGNOFF_RECORD)
 
 signoff: phase top
 	@status=0; \
