@@ -39,60 +39,10 @@ foreach {lower upper} $macros {
   $blockage setSoft
 }
 
-# WRAP CAPTURE
-# In slot 0 the edge-2 neighbour registers take wrap_e_in, which arrives 4.15
-# ns into the cycle and needs 0.7 ns of hold padding. Placed by smp_w_in at
-# the west edge, the path crossed the partition, its padding drove the 1 mm
-# wire and setup missed. The registers and their slot selects are set down
-# beside the wrap_e_in pins and held there through global placement, and
-# smp_w_in, with 5.1 ns left, crosses instead. A fence did not serve, since
-# the placer's buffering stopped on the slot decode (RSZ-2008).
-set wrap_pins [lmap bterm [$block getBTerms] {
-  expr {[string match wrap_e_in* [$bterm getName]] ? [[$bterm getBBox] yCenter] : [continue]}}]
-set core [$block getCoreArea]
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [$site getHeight]
-set site_width [$site getWidth]
-lassign $wrap_cluster width gap
-set x_start [expr {[$core xMax] - [dbu $gap]}]
-set y_start [expr {[$core yMin] + ([tcl::mathfunc::min {*}$wrap_pins] - [$core yMin]) / $row_height * $row_height}]
-set row_orient {}
-foreach row [$block getRows] {
-  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set x $x_start
-set y $y_start
-set held {}
-foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[regexp {^neighbours} [$inst getName]] ? $inst : [continue]}}]] {
-  set cells [list $inst]
-  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      lappend cells [$iterm getInst]
-    }
-  }
-  foreach cell $cells {
-    set cell_width [[$cell getMaster] getWidth]
-    if { $x - $cell_width < $x_start - [dbu $width] } {
-      set x $x_start
-      incr y $row_height
-    }
-    set x [expr {($x - $cell_width) / $site_width * $site_width}]
-    $cell setLocation $x $y
-    $cell setOrient [dict get $row_orient $y]
-    $cell setPlacementStatus FIRM
-    lappend held $cell
-  }
-}
-puts "wrap capture: [llength $held] cells held west of x [microns $x_start] from y [microns $y_start]"
-
 # GLOBAL PLACEMENT
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 global_placement -density $place_density -timing_driven -routability_driven
-foreach cell $held {
-  $cell setPlacementStatus PLACED
-}
 
 # SCAN STITCHING
 # Four slices of equal flop count from west to east, chain k in slice k.

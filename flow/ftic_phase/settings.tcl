@@ -42,7 +42,6 @@ set closed_layers {Metal2 Metal4}  ;# over the SRAMs
 # PLACEMENT
 set place_density 0.60
 set pin_band 10.0                 ;# open rows along an SRAM pin edge in a channel
-set wrap_cluster {40.0 12.0}      ;# um wide, and in from the east core edge
 set sram_reach 100.0              ;# um from an SRAM pin to the furthest load before it gets a buffer
 
 # CLOCK TREE
