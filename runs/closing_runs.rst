@@ -201,4 +201,40 @@ The own checks on the same databases:
 
 A fourth run, closing6 (a03c910), tried one more fix for the wrap feedthrough: in each ECO round a delay cell on a path under the setup margin whose loads lie over 100 um away got a ``sg13g2_buf_8`` beside it to drive the wire. Replayed on the last round of closing5 it took ``neighbours[5]`` to +0.23 ns of setup with +0.07 ns of hold in the flow's timing. In the full run the rounds relieved 8, 0 and 3 delay cells but added 1, 14 and 9 hold mends, and the sign-off of the partition's slack read -0.103 ns on 3 endpoints (``neighbours[2]``, ``[3]`` and ``[9]``). The path to ``neighbours[2]`` ended with two ``sg13g2_dlygate4sd3_1`` (0.80 and 0.74 ns) and two mend buffers, and kept +0.219 ns of hold at sign-off (+0.188 ns in the flow's timing): pads from an earlier round were left in place after later rounds raised hold. The change was reverted (340848e) and the top of closing6 was stopped. This is the third attempt on these paths in this session, after the hold mends of 8afc40c and the delay-cell step-down of 6e7845d, so the row stays open with closing5's figure. A fix would have to take pads out again once a round leaves more hold than the margin, or move the capture register to the east edge.
 
-Not run in this session: ``make handoff`` on these databases (the hand-off views of release 1.0 stay those of 25857b7), and ``make signoff`` end to end in one fresh clone of the final commit.
+Not run in that session: ``make handoff`` on these databases (the hand-off views of release 1.0 stay those of 25857b7), and ``make signoff`` end to end in one fresh clone of the final commit.
+
+Fourth closing run (dfa4c6f)
+----------------------------
+
+closing9 was ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` in a fresh clone of dfa4c6f with an empty build folder. It ran end to end in 85 minutes: both levels to GDS and views, the full sign-off of each, then every own check. The commit placed the wrap feedthrough's capture registers at the east edge, the move that the third run had left to try. The ten edge-2 neighbour registers and their slot selects were set down beside the ``wrap_e_in`` pins and held through global placement, so that the wrap path (3.0 ns left of the cycle) no longer crossed the partition and ``smp_w_in`` (5.1 ns) did. A fence around them stopped the placer's buffering on the slot decode (RSZ-2008), so the cells were held in place instead.
+
+The placement did what it was meant to at the early stages. Against closing5, on the same synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - closing5 setup (ns)
+     - closing9 setup (ns)
+   * - placement
+     - -0.031
+     - +0.033
+   * - clock tree
+     - -0.037
+     - -0.012
+   * - global route
+     - -0.437
+     - +0.028
+   * - routed, extracted, start of the first ECO round
+     - -0.675
+     - -0.822
+
+Every one of the three ECO rounds stopped its setup repair with GRT-0703 and fell back to sizing and pin swaps. The sign-off verdicts:
+
+- ftic_phase: SIGNOFF FAIL, 25 passed. Setup -0.133 ns on 2 endpoints (``neighbours[3]`` is the worst). The path is now short, but three rounds of hold pads add up to 2.4 ns at the slow corner (two ``sg13g2_dlygate4sd3_1``, one ``sg13g2_dlygate4sd1_1`` and three ``sg13g2_buf_4``), and the register is clocked 0.2 ns before the mean arrival that the port budgets count from. Structure failed because three hold buffers (``hold8741``, ``hold9299`` and ``hold9561``) had undriven inputs. A setup repair that GRT-0703 stopped had left them behind, and only sign-off's structure check saw them. Electrical failed on one SRAM input slew (``A_DIN[16]`` of the second kernel macro, 0.619 ns against 0.595). Hold +0.066 ns, clock-pin slew 132.8 ps, port skew 0.273 ns, power 38.72 mW, IR drop 0.069%, DRC and LVS clean.
+- frome_tic: SIGNOFF OPEN, 28 passed, only ``levels`` open. Setup +0.157 ns, hold +0.069 ns, port skew 0.361 ns, clock slew 117.2 ps, power 169.19 mW, IR drop 0.87%. Mutants 27 of 30, with no pending row (the bench change of 50a5518).
+- Own checks: floorplan, scan shift, four-state reset and strict antennas passed, and each bad input failed as it must. The clock-tree report passed with 0.706 ns of skew across both levels (3.785 ns of insertion) at the slow corner and 0.366 ns at the fast one. Flat timing failed on setup alone: -0.094 ns on 3 top endpoints (``u_lms.phi`` to ``u_lms.high_part``). The kernel MAC endpoints of closing5 met, and hold was met in every mode (+0.038 ns).
+
+This fourth attempt on the wrap paths missed by more than closing5, and it failed two checks that closing5 passed, so it was reverted (c1fafe5). The flow at the head is that of closing5 again. The undriven buffers are now caught in the ECO itself (5a8aac4): every cell that a round adds must have each input on a driven net, or the round stops. The check passed on closing5's final database and failed on a buffer that was added with its output alone connected. Still open: pads that stack up over rounds, and setup repairs that GRT-0703 stops in every round once the partition's routes change. closing9's record of the figures was not taken into runs/signoff.csv, which keeps closing5's, since the flow that made it is no longer the head's.
+
+closing7 tried to remove the rebuffer chains that the ECO rounds build on the kernel MAC path (three ``sg13g2_buf_8`` in series, 0.48 ns, in closing5) before each round's repair. ``remove_buffers`` stopped the first round with GRT-0703. Cutting the chains by hand in the database then stopped it with EST-0104 (inconsistent parasitics state). Neither change was committed.

@@ -380,3 +380,47 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - not run
      - not read
      - closing_runs.rst
+   * - closing7, rebuffer chains cut before each ECO round (not committed), on closing5's routed partition
+     - ftic_phase
+     - f02c6b7 and a local change
+     - first ECO round, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - closing_runs.rst
+   * - closing8, wrap capture registers beside the east pins, make phase on closing5's synthesis
+     - ftic_phase
+     - dfa4c6f
+     - global route read, then to views
+     - +0.028 (global route)
+     - 0.000
+     - -0.032 (global route)
+     - 0
+     - not run
+     - not read
+     - closing_runs.rst
+   * - closing9, fresh clone, make signoff with SIGNOFF_RECORD=--record, 85 min
+     - ftic_phase
+     - dfa4c6f
+     - GDS, views, full sign-off, own checks
+     - -0.133
+     - -0.146
+     - +0.066
+     - 0
+     - 0
+     - 362,735
+     - closing_runs.rst
+   * - closing9, fresh clone, make signoff with SIGNOFF_RECORD=--record, 85 min
+     - frome_tic
+     - dfa4c6f
+     - GDS, full sign-off, own checks
+     - +0.157
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 188,409
+     - closing_runs.rst

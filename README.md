@@ -4,7 +4,7 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 ![Top level, routed](runs/frome_tic_routed.png)
 
-**The design is not signed off.** The latest closing run is closing5 (runs/closing_runs.rst, "Third closing run"): the partition at commit 8a7760f (its stages up to the routed database taken from an earlier run with the same inputs), the top at commit 256998c, which changed only top files, the full sign-off of each level with `--record`, and the own checks. Both layouts are DRC and LVS clean. The top's sign-off is OPEN with 28 checks passed and only `levels` open, which follows the partition. The partition's sign-off is OPEN with 27 checks passed and only `slack` open: setup misses by 0.059 ns on 3 endpoints, the capture registers of the wrap feedthrough, whose hold padding at the east pin drives a 1 mm wire. Every sign-off miss is in signoff/pending with its figure and cause. Of the own checks, floorplan, scan shift, four-state reset, strict antennas and the clock insertion and skew across both levels (0.713 ns against 0.8 ns) pass. Flat timing across both levels meets hold and misses setup by 0.127 ns on 8 kernel MAC endpoints, two in each partition. It reads the kit's Liberty, which is about 3.6% slower than the one that sign-off reads. Release 1.0 (commit 25857b7, runs/release_1.0.rst) is still the last hand-off, since the hand-off views were not rebuilt on closing5. The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
+**The design is not signed off.** The latest closing run is closing5 (runs/closing_runs.rst, "Third closing run"): the partition at commit 8a7760f (its stages up to the routed database taken from an earlier run with the same inputs), the top at commit 256998c, which changed only top files, the full sign-off of each level with `--record`, and the own checks. Both layouts are DRC and LVS clean. The top's sign-off is OPEN with 28 checks passed and only `levels` open, which follows the partition. The partition's sign-off is OPEN with 27 checks passed and only `slack` open: setup misses by 0.059 ns on 3 endpoints, the capture registers of the wrap feedthrough, whose hold padding at the east pin drives a 1 mm wire. Every sign-off miss is in signoff/pending with its figure and cause. Of the own checks, floorplan, scan shift, four-state reset, strict antennas and the clock insertion and skew across both levels (0.713 ns against 0.8 ns) pass. Flat timing across both levels meets hold and misses setup by 0.127 ns on 8 kernel MAC endpoints, two in each partition. It reads the kit's Liberty, which is about 3.6% slower than the one that sign-off reads. A fourth closing run, closing9, ran `make signoff` end to end in a fresh clone of commit dfa4c6f in 85 minutes, with the wrap capture registers placed at the east edge. Its partition missed setup by more (-0.133 ns) and failed two more checks, so that placement was reverted and closing5 stays the reference (runs/closing_runs.rst, "Fourth closing run"). Release 1.0 (commit 25857b7, runs/release_1.0.rst) is still the last hand-off, since the hand-off views were not rebuilt on closing5. The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
 
 ## Targets
 
@@ -30,7 +30,7 @@ Each figure names the run and commit that made it. runs/runs.rst has every run; 
 | Antennas across the partition edge | the kit's rules | no ratio over 200 in the top's GDS | check-antenna-strict (own check, standing in for sign-off, which does not see them), closing5 |
 | Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three; 4 scan chains per partition and 6 at the top | full sign-off, closing5 |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | full sign-off, closing5 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition met; top 26 of 30 in closing5 with survivor 13 set aside, 25 of 30 in CI runs where it is not (tool row in signoff/pending) | closing5, CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 18 of 20; top 27 of 30 and 20 of 20 when survivor 13 is set aside, 26 of 30 when it is not, since the test_mode run pulses the reset between clock edges (four runs of commit 50a5518; 27 of 30 in closing9) | mutants check at 50a5518, closing9 |
 
 Open items are listed in signoff/pending. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is about 3.6% faster on the kernel MAC paths at the slow corner. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
 
@@ -57,7 +57,7 @@ The project needs the installed EDA tools (Yosys with its built-in slang reader,
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the model's self-test, sign-off of design, bench, coverage and mutants on both levels, the partition flow through placement with the floorplan checks, and the early sign-off of both levels |
-| `make signoff` | Both levels from RTL to GDS, the full sign-off of each, and the own checks (floorplan, scan shift, four-state reset, strict antennas, flat timing, clock insertion and skew, each with its bad input) |
+| `make signoff` | Both levels from RTL to GDS, the full sign-off of each, and the own checks (floorplan, scan shift, four-state reset, strict antennas, flat timing, clock insertion and skew, each with its bad input). A closing run adds `SIGNOFF_RECORD=--record` to renew runs/signoff.csv |
 | `make handoff` | The hand-off views of both levels from the final databases, each read back once (runs/handoff_views.rst) |
 | `make phase`, `make top` | One level to GDS, with the partition's views for the top |
 | `make -f checks.mk check-scan-shift check-reset-x` | The own scan shift and four-state reset checks |
