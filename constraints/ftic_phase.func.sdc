@@ -25,8 +25,12 @@ set_input_delay {*}$outside -max 3.9 [get_ports adc_data*]
 set_input_delay {*}$outside -min -0.35 [get_ports adc_data*]
 
 # REGISTERED HOPS
+# Hold is checked at the fast corner, so the receiver pads against the fast
+# corner's share of the 0.8 ns skew limit: the tree's delays scale by 0.44
+# from the slow corner to the fast one (insertion 1.595 against 3.639 ns in
+# closing5), which makes 0.35 ns, taken as 0.4, and a -min of 0.1 - 0.4.
 set_input_delay {*}$outside -max 2.05 [get_ports {smp_w_in* out_w_in* upd_e_in_* rsp_w_in_*}]
-set_input_delay {*}$outside -min -0.7 [get_ports {smp_w_in* out_w_in* upd_e_in_* rsp_w_in_*}]
+set_input_delay {*}$outside -min -0.3 [get_ports {smp_w_in* out_w_in* upd_e_in_* rsp_w_in_*}]
 set_output_delay {*}$outside -max 5.25 [get_ports {smp_e_out* out_e_out* upd_w_out_* rsp_e_out_*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {smp_e_out* out_e_out* upd_w_out_* rsp_e_out_*}]
 
@@ -35,11 +39,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports {smp_e_out* out_e_out* upd_w_ou
 # the input and output delays add up to 6.25 ns. A set_max_delay would count
 # both port delays and the clock latency into its limit. wrap_e_in arrives as
 # in slot 0, the last copy on the path. The positive -min on wrap_w_out leaves
-# the hold padding to slot 0, which registers the sample.
+# the hold padding to slot 0, which registers the sample: -0.3 ns at
+# wrap_e_in and no delay meet the hold check with the 0.05 ns uncertainty.
 set_input_delay {*}$outside -max 4.15 [get_ports wrap_e_in*]
-set_input_delay {*}$outside -min -0.7 [get_ports wrap_e_in*]
+set_input_delay {*}$outside -min -0.3 [get_ports wrap_e_in*]
 set_output_delay {*}$outside -max 2.1 [get_ports wrap_w_out*]
-set_output_delay {*}$outside -min 0.75 [get_ports wrap_w_out*]
+set_output_delay {*}$outside -min 0.35 [get_ports wrap_w_out*]
 
 # SOUTH EDGE
 # The top pads the south-edge broadcasts, the reset and the scan hops, whose

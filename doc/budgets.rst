@@ -95,13 +95,13 @@ Every delay counts from the mean clock arrival. The ``-max`` column holds in the
      - in
      - 4.15
      - 4.15
-     - -0.7
+     - -0.3
      - Wrap path at slot 0
    * - ``smp_w_in``, ``out_w_in``, ``upd_e_in_*``, ``rsp_w_in_*``
      - in
      - 2.05
      - 2.05
-     - -0.7
+     - -0.3
      - Registered hop
    * - ``kernel_swap``, ``bypass``, ``mbist_*`` inputs
      - in
@@ -131,7 +131,7 @@ Every delay counts from the mean clock arrival. The ``-max`` column holds in the
      - out
      - 2.1
      - 2.1
-     - 0.75
+     - 0.35
      - Pairs with ``wrap_e_in`` to leave the feedthrough 1.0 ns
    * - ``mbist_fail``
      - out
@@ -151,13 +151,13 @@ Every delay counts from the mean clock arrival. The ``-max`` column holds in the
 Hold
 ----
 
-Registered hops are padded at the fast corner against up to 0.8 ns of clock skew between the two registers, the budget of the two levels together. The receiver pads, so every input that another register launches has a ``-min`` of 0.1 - 0.8 = -0.7 ns, and registered outputs have 0. The sub-ADC words have a ``-min`` of 0 at the top's pins, and the partition's clock can land 0.35 ns after the top's mean (the top's arrival spread), which gives -0.35 ns for ``adc_data``.
+Registered hops are padded at the fast corner, where hold is checked, against the clock skew that the 0.8 ns limit of the two levels together allows there. The limit is a slow-corner figure, and the tree's delays scale by 0.44 from the slow corner to the fast one (insertion 1.595 against 3.639 ns, skew 0.344 against 0.713 ns, in the flat clock report of closing5), so the fast corner's share is 0.35 ns, taken as 0.4 ns. The receiver pads, so every input that another register launches has a ``-min`` of 0.1 - 0.4 = -0.3 ns, and registered outputs have 0. Up to closing9 the budget counted the whole 0.8 ns at the fast corner (-0.7 ns), and on ``wrap_e_in`` that padding cost more at the slow corner than the input's setup budget left (see the wrap row in signoff/pending at those runs). The top's sign-off times these hops through the partition's fast view, and flat timing at the fast corner checks the real skew. The sub-ADC words have a ``-min`` of 0 at the top's pins, and the partition's clock can land 0.35 ns after the top's mean (the top's arrival spread), which gives -0.35 ns for ``adc_data``.
 
-The south-edge broadcasts, the reset and the scan hops are the exception. The top drives them from the south band over long buffered wires, so it pads them instead, and they change no earlier than the partition's mean clock arrival (``-min`` of 0). One register in the partition could not take both budgets: 0.7 ns of hold padding at the fast corner costs about 1.9 ns at the slow corner, while a 5.0 ns ``-max`` leaves the partition 1.9 ns before setup. The first CTS run showed it on ``scan_in`` and the BIST controls, where hold repair stopped at -0.42 ns with 0.59 ns of setup slack left. The top's hold repair reads these checks from the partition's timing views.
+The south-edge broadcasts, the reset and the scan hops are the exception. The top drives them from the south band over long buffered wires, so it pads them instead, and they change no earlier than the partition's mean clock arrival (``-min`` of 0). One register in the partition could not take both budgets under the first hold budget: 0.7 ns of hold padding at the fast corner costs about 1.9 ns at the slow corner, while a 5.0 ns ``-max`` leaves the partition 1.9 ns before setup. The first CTS run showed it on ``scan_in`` and the BIST controls, where hold repair stopped at -0.42 ns with 0.59 ns of setup slack left. The top's hold repair reads these checks from the partition's timing views.
 
 The reset gets a positive ``-min`` of 0.4 ns. Its tree inside the partition reaches every register, and with a ``-min`` of 0 the hold repair padded the removal checks of the latest registers with delay cells high in that tree, which then broke recovery at the earliest registers by 0.52 ns at the slow corner. The top's reset tree runs from the synchronizer in the south band along the strip, so 0.4 ns at the fast corner costs it nothing, and the partition then needs no removal padding.
 
-The feedthrough has no register of its own, and slot 0, which captures the sample, already pads against the whole skew. ``wrap_w_out`` therefore carries a ``-min`` of 0.75 ns, so that a path of no delay from ``wrap_e_in`` at -0.7 ns meets the hold check with its 0.05 ns uncertainty, and no delay cells are added to the feedthrough.
+The feedthrough has no register of its own, and slot 0, which captures the sample, already pads against the whole skew. ``wrap_w_out`` therefore carries a ``-min`` of 0.35 ns, so that a path of no delay from ``wrap_e_in`` at -0.3 ns meets the hold check with its 0.05 ns uncertainty, and no delay cells are added to the feedthrough.
 
 Modes and exceptions
 --------------------

@@ -263,7 +263,7 @@ Clocking
      - 0.1 ns
      - 0.8 ns
 
-The top's own registers are balanced to the arrival at the partitions' registers, so the port budgets of both levels count from nearly the same mean arrival. Registered hops between partitions have their hold padded at the fast corner against up to 0.8 ns of skew. ``reg_clk`` has a tree of its own in the south band.
+The top's own registers are balanced to the arrival at the partitions' registers, so the port budgets of both levels count from nearly the same mean arrival. Registered hops between partitions have their hold padded at the fast corner against the fast corner's share of the 0.8 ns skew limit, 0.4 ns ("FROME-TIC partition port budgets", section "Hold"). ``reg_clk`` has a tree of its own in the south band.
 
 Inside a partition, no clock wire crosses the macro column from south to north, since Metal4 is closed over the SRAMs and Metal5 runs east to west. The tree builder roots its own H-tree at the centre of the sinks, which lies inside the column, so its root buffer landed in the kernel channel and its branches circled the column through the side strips, where placement parasitics do not see them. The flow therefore places the trunk itself (runs/ftic_phase_clock_trunk.rst):
 

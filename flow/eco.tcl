@@ -34,6 +34,41 @@ close_layers_over_macros $closed_layers
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 
+# NETLIST CHECK
+# A repair stopped by GRT-0703 left three hold buffers of the partition with
+# no driver on their inputs (closing9, seen only by sign-off's structure
+# check), so every cell that a round adds must have each input on a driven
+# net before the round goes on.
+proc check_new_cells {before} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $before [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      set driven 0
+      if { $net != "NULL" } {
+        set driven [expr {[llength [$net getBTerms]] > 0}]
+        foreach other [$net getITerms] {
+          if { [$other isOutputSignal] } {
+            set driven 1
+          }
+        }
+      }
+      if { !$driven } {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if { $open != {} } {
+    error "inputs of new cells without a driver: [lrange $open 0 9]"
+  }
+}
+
 # REPAIR
 # Long nets that go around the SRAM column or over it read far worse once
 # extracted than at global route, so the repairs run once more on the
@@ -141,41 +176,6 @@ unset_dont_use $small_buffers
 repair_timing -hold -hold_margin $hold_margin
 check_new_cells $before
 puts "eco: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
-
-# NETLIST CHECK
-# A repair stopped by GRT-0703 left three hold buffers of the partition with
-# no driver on their inputs (closing9, seen only by sign-off's structure
-# check), so every cell that a round adds must have each input on a driven
-# net before the round goes on.
-proc check_new_cells {before} {
-  set open {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [dict exists $before [$inst getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set net [$iterm getNet]
-      set driven 0
-      if { $net != "NULL" } {
-        set driven [expr {[llength [$net getBTerms]] > 0}]
-        foreach other [$net getITerms] {
-          if { [$other isOutputSignal] } {
-            set driven 1
-          }
-        }
-      }
-      if { !$driven } {
-        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  if { $open != {} } {
-    error "inputs of new cells without a driver: [lrange $open 0 9]"
-  }
-}
 
 # HOLD LEFTOVERS
 # repair_timing -hold gives up on some endpoints (RSZ-0064), among them the
