@@ -215,11 +215,19 @@ puts "eco: $mended hold mends"
 # Hold repair pads the wrap feedthrough's capture registers at the fast
 # corner, and a delay cell there costs about 2.5 times as much at the slow
 # one: neighbours[5] missed setup by 0.17 ns with 0.24 ns of hold slack to
-# spare. On a path under the round's setup margin, each delay cell steps down
-# a size as long as every path through it keeps the hold margin.
-set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+# spare. On a path under the trim margin, each delay cell steps down a size,
+# and the smallest one becomes a plain buffer, as long as every path through
+# it keeps the hold margin. Pads that an earlier stage added for a hold check
+# that later changed stay behind otherwise: in closing10 the top's last round
+# read +0.056 ns, above its setup margin of 0.05, on a path with three delay
+# cells whose worst hold slack was 1.28 ns, and the extraction read -0.022 ns.
+# The trim margin therefore covers the gap between a round's estimate and
+# the next extraction.
+set pad_trim_margin [expr {max($eco_setup_margin, 0.30)}]
+set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set padded {}
-foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $pad_trim_margin -group_path_count 100 -endpoint_path_count 1] {
   if { [[get_property $path endpoint] is_top_level_port] } {
     continue
   }
@@ -242,7 +250,7 @@ foreach entry $padded {
   foreach name $cells {
     set inst [get_cells $name]
     set output [get_pins $name/X]
-    while { [get_property [get_pins $endpoint] slack_max] < $eco_setup_margin
+    while { [get_property [get_pins $endpoint] slack_max] < $pad_trim_margin
             && [dict exists $shorter [get_property $inst ref_name]] } {
       set master [get_property $inst ref_name]
       replace_cell $inst [dict get $shorter $master]
@@ -261,6 +269,40 @@ puts "eco: $stepped delay cells stepped down on setup paths"
 if { [info exists sram_reach] } {
   puts "eco: [buffer_sram_inputs $sram_reach sg13g2_buf_2] SRAM input buffers"
 }
+# A weak gate can break an SRAM input's slew limit over less than that reach:
+# in closing9 and closing10 an o21ai_1 drove A_DIN[6] over 94 um at 0.616 ns
+# against 0.5952, where repair_design left the net as it was. Every SRAM input
+# whose slew on the round's parasitics is over the repair's margin gets a
+# buffer beside its pin.
+set sram_input_slew 0.5952          ;# ns, max_transition of the SRAM inputs in their Liberty
+set slew_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni $sram_masters } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $name]
+    if { [get_property $pin slew_max] <= 0.8 * $sram_input_slew } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { $driver == "" || [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok px py
+    set y [expr {abs($py - [$box yMin]) < abs($py - [$box yMax]) ? [microns [$box yMin]] - 6.0 : [microns [$box yMax]] + 6.0}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
+      -location [list [microns $px] $y] -buffer_name sram_slew
+    incr slew_buffers
+  }
+}
+puts "eco: $slew_buffers SRAM input buffers for slew"
 
 # LEGALISATION
 # Legalising around the new and resized cells moved 266 cells that no repair

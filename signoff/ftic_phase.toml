@@ -52,6 +52,9 @@ stage = "layout"
 reason = "scan flops are swapped in before placement and stitched by location after it"
 
 # PORT BUDGETS
+# The partition's port budgets ("FROME-TIC partition port budgets"). Inputs
+# that another register launches have a -min of -0.3 ns, the fast corner's
+# share of the 0.8 ns skew limit less 0.1 ns (section "Hold").
 
 [[timing.port]]
 name = "adc_data*"
@@ -65,27 +68,27 @@ input_ns = [-0.35, 20.5]
 
 [[timing.port]]
 name = "wrap_e_in*"
-input_ns = [-0.7, 4.15]
+input_ns = [-0.3, 4.15]
 
 [[timing.port]]
 name = "wrap_w_out*"
-output_ns = [0.75, 2.1]
+output_ns = [0.35, 2.1]
 
 [[timing.port]]
 name = "smp_w_in*"
-input_ns = [-0.7, 2.05]
+input_ns = [-0.3, 2.05]
 
 [[timing.port]]
 name = "out_w_in*"
-input_ns = [-0.7, 2.05]
+input_ns = [-0.3, 2.05]
 
 [[timing.port]]
 name = "upd_e_in_*"
-input_ns = [-0.7, 2.05]
+input_ns = [-0.3, 2.05]
 
 [[timing.port]]
 name = "rsp_w_in_*"
-input_ns = [-0.7, 2.05]
+input_ns = [-0.3, 2.05]
 
 [[timing.port]]
 name = "smp_e_out*"
