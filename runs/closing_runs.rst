@@ -238,3 +238,21 @@ Every one of the three ECO rounds stopped its setup repair with GRT-0703 and fel
 This fourth attempt on the wrap paths missed by more than closing5, and it failed two checks that closing5 passed, so it was reverted (c1fafe5). The flow at the head is that of closing5 again. The undriven buffers are now caught in the ECO itself (5a8aac4): every cell that a round adds must have each input on a driven net, or the round stops. The check passed on closing5's final database and failed on a buffer that was added with its output alone connected. Still open: pads that stack up over rounds, and setup repairs that GRT-0703 stops in every round once the partition's routes change. closing9's record of the figures was not taken into runs/signoff.csv, which keeps closing5's, since the flow that made it is no longer the head's.
 
 closing7 tried to remove the rebuffer chains that the ECO rounds build on the kernel MAC path (three ``sg13g2_buf_8`` in series, 0.48 ns, in closing5) before each round's repair. ``remove_buffers`` stopped the first round with GRT-0703. Cutting the chains by hand in the database then stopped it with EST-0104 (inconsistent parasitics state). Neither change was committed.
+
+Fifth closing run: the hold budget at the fast corner (0da75f7)
+----------------------------------------------------------------
+
+The four attempts on the wrap feedthrough all worked on the padding. This one went back to the budget that asks for it. The partition's registered inputs carried a ``-min`` of -0.7 ns: 0.1 ns less the whole 0.8 ns skew limit of both levels. Hold is checked at the fast corner, but the skew limit is a slow-corner figure. In closing5's flat clock report the tree's delays at the fast corner were 0.44 of those at the slow one (insertion 1.595 against 3.639 ns, skew 0.344 against 0.713 ns). Against the fast corner's share of the limit, 0.35 ns taken as 0.4 ns, the budget is 0.1 - 0.4 = -0.3 ns. On ``wrap_e_in`` the old budget needed about 0.75 ns of delay at the fast corner, and at the measured ratio of about 3.3 between the corners that took 2.5 ns of the 2.67 ns that the input's setup budget leaves. 0da75f7 sets -0.3 ns on ``wrap_e_in`` and the registered hop inputs, and 0.35 ns on ``wrap_w_out``, which pairs with it. It changes the SDC of all three modes, the budget document and the plan, and it does not change the top's constraints. The top's sign-off still times these hops through the partition's fast view, and flat timing at the fast corner checks the real skew.
+
+closing10 was ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` on 0da75f7, with closing5's partition stages up to the power grid reused (their inputs had not changed). It ran for 87 minutes.
+
+- Hold buffers: 427 at the partition's clock-tree stage against 762 in closing5, and 39 against 53 at global route.
+- Partition setup at global route: +0.036 ns against -0.437 ns in closing5 (the flow's timing, kit Liberty).
+- ECO rounds: none of the three stopped on GRT-0703 or RSZ-0074. The last one started at +0.222 ns on the extraction. The flow's final timing read +0.238 ns setup and +0.054 ns hold (kit Liberty).
+- ftic_phase: SIGNOFF FAIL, 25 passed. Setup was +0.278 ns and hold +0.073 ns, so nothing failed under the wrap row in signoff/pending, and ``slack`` failed only because the row was still there. ``sdc`` failed because the port budgets in the sign-off configuration still said -0.7 ns. ``electrical`` failed on one SRAM input, ``A_DIN[6]`` of the first kernel macro, at 0.616 ns against 0.5952 ns. The driver is an ``sg13g2_o21ai_1`` 94 um away, inside the 100 um reach that gets a buffer. Clock-pin slew was 122.5 ps, power 38.68 mW and IR drop 0.058%. DRC and LVS were clean.
+- frome_tic: SIGNOFF OPEN, 28 passed, with only ``levels`` open (it follows the partition). Setup +0.152 ns, hold +0.069 ns, mutants 26 of 30, power 168.44 mW, IR drop 0.46%.
+- Own checks: floorplan, scan shift, four-state reset and strict antennas passed, and each bad input failed as it must. The clock-tree report gave skew across both levels of 0.708 ns at the slow corner and 0.325 ns at the fast one, and insertion of 3.689 ns. Flat timing annotated every driver (105,109) and met hold in every mode (+0.047 ns). It missed setup by 0.022 ns on two top endpoints, ``u_lms.gap[0]`` to ``u_arbiter.upd_data[22]``. That path carried three ``sg13g2_dlygate4sd3_1`` (2.0 ns at the slow corner) whose worst hold slack was 1.28 ns. The top's last ECO round had read +0.056 ns there, just above its setup margin of 0.05 ns, so it stepped down no delay cell.
+
+Three changes followed, all in 4a6698e. The port budgets in signoff/ftic_phase.toml now follow the new hold budget. Each ECO round puts a buffer at the pin of any SRAM input whose slew is over the repair's 20% margin: on closing10's final database that took five pins, ``A_DIN[6]`` among them, to 0.07 ns or less. Each round also steps delay cells down on paths under 0.30 ns of setup, through the smallest delay cell to ``sg13g2_buf_1``, while every path through the cell keeps the hold margin. Replayed on the top's last round of closing10 (eco_exp2, 4 threads), that step changed 28 delay cells and took the top's setup from -0.022 to +0.038 ns in the flow's timing, with hold unchanged at +0.047 ns. Both pending rows were removed.
+
+Trial without the incremental router (e1, not committed). The ECO's setup repair had stopped on GRT-0703 or RSZ-0074 in rounds 2 and 3 of closing5 and in every round of closing9. The resizer took its net trees from the global router whenever ``global_route -start_incremental`` was active. Taking the estimate and the SPEF after the start did not change that: replayed on closing5's second round, it still gave RSZ-0075 on the kernel MAC path. With the router started only after the repairs and legalisation, closing5's first round repaired with every move and no error. The new order made the touched nets dirty by taking a pin off and on again. Its detailed route then failed with DRT-0206 after the antenna repair, on net ``_06287_``, whose driver pin was left unconnected. The failure came back with every other cell held in place during the diodes' legalisation, and again when every net whose guides changed lost its wires (none had changed). The cause was not found, and the order was left as it is. In closing10 no round met GRT-0703, so the fallback to sizing and pin swaps did not run, but it is still in the ECO.

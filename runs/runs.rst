@@ -424,3 +424,47 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 188,409
      - closing_runs.rst
+   * - closing10, make signoff with SIGNOFF_RECORD=--record, 87 min (partition stages to the power grid reused from closing5)
+     - ftic_phase
+     - 0da75f7
+     - GDS, views, full sign-off, own checks
+     - +0.278
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     - 356,207
+     - closing_runs.rst
+   * - closing10, make signoff with SIGNOFF_RECORD=--record, 87 min
+     - frome_tic
+     - 0da75f7
+     - GDS, full sign-off, own checks
+     - +0.152
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 186,860
+     - closing_runs.rst
+   * - e1, partition ECO round 1 without the incremental router during repair, on closing5's routed database, 4 threads
+     - ftic_phase
+     - 0da75f7 with a local eco.tcl
+     - ECO repair, then DRT-0206 in detailed route
+     - +0.010 (repair estimate)
+     - 0.000
+     - +0.052 (repair estimate)
+     - not read
+     - stopped (DRT-0206)
+     - not read
+     - closing_runs.rst
+   * - eco_exp2, top's last ECO round of closing10 with the delay-cell trim of 4a6698e, 4 threads
+     - frome_tic
+     - 4a6698e
+     - ECO, extraction, flow timing
+     - +0.038 (flow timing, kit Liberty)
+     - 0.000
+     - +0.047 (fast)
+     - 0
+     - 0
+     - not read
+     - closing_runs.rst
