@@ -256,3 +256,90 @@ closing10 was ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` on 0da75f7, w
 Three changes followed, all in 4a6698e. The port budgets in signoff/ftic_phase.toml now follow the new hold budget. Each ECO round puts a buffer at the pin of any SRAM input whose slew is over the repair's 20% margin: on closing10's final database that took five pins, ``A_DIN[6]`` among them, to 0.07 ns or less. Each round also steps delay cells down on paths under 0.30 ns of setup, through the smallest delay cell to ``sg13g2_buf_1``, while every path through the cell keeps the hold margin. Replayed on the top's last round of closing10 (eco_exp2, 4 threads), that step changed 28 delay cells and took the top's setup from -0.022 to +0.038 ns in the flow's timing, with hold unchanged at +0.047 ns. Both pending rows were removed.
 
 Trial without the incremental router (e1, not committed). The ECO's setup repair had stopped on GRT-0703 or RSZ-0074 in rounds 2 and 3 of closing5 and in every round of closing9. The resizer took its net trees from the global router whenever ``global_route -start_incremental`` was active. Taking the estimate and the SPEF after the start did not change that: replayed on closing5's second round, it still gave RSZ-0075 on the kernel MAC path. With the router started only after the repairs and legalisation, closing5's first round repaired with every move and no error. The new order made the touched nets dirty by taking a pin off and on again. Its detailed route then failed with DRT-0206 after the antenna repair, on net ``_06287_``, whose driver pin was left unconnected. The failure came back with every other cell held in place during the diodes' legalisation, and again when every net whose guides changed lost its wires (none had changed). The cause was not found, and the order was left as it is. In closing10 no round met GRT-0703, so the fallback to sizing and pin swaps did not run, but it is still in the ECO.
+
+Sixth closing run: sign-off of both levels (4a6698e)
+----------------------------------------------------
+
+closing11 was ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` in a fresh clone of 4a6698e with an empty build folder. It ran end to end in 93 minutes: the partition's stages took 32 minutes, the top's 20, and the full sign-off of both levels and the own checks took the rest. Nothing was stopped by hand. The DRC group is included, and it took 824 s at the top.
+
+.. code-block:: text
+
+   SIGNOFF PASS ftic_phase: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS frome_tic: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   PASS: setup and hold met in func, scan_shift, mbist at the slow and fast corners
+   PASS: insertion and skew within their limits at the slow and fast corners
+
+``lock`` is not applicable in a clone outside the project's checkout. ``record`` wrote the figures to runs/signoff.csv, which this commit carries.
+
+The partition's ECO rounds, on the extraction of the round before (the flow's timing, kit Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at start (ns)
+     - After repair (ns)
+     - Delay cells trimmed
+     - SRAM slew buffers
+   * - first
+     - -0.526
+     - +0.080
+     - 1
+     - 4
+   * - second
+     - -0.208
+     - +0.080
+     - 2
+     - 1
+   * - last
+     - +0.226
+     - +0.301
+     - 0
+     - 1
+
+No round at either level met GRT-0703 or RSZ-0074, so every setup repair ran with all its moves. The top's two rounds trimmed 20 and 16 delay cells. The flow's final timing read +0.184 ns of setup and +0.054 ns of hold at the partition, and +0.082 and +0.047 ns at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - closing5 (reference until now)
+     - closing11
+   * - Partition setup, sign-off
+     - -0.059 ns on 3 endpoints
+     - +0.225 ns
+   * - Partition hold, sign-off
+     - +0.065 ns
+     - +0.071 ns
+   * - Top setup and hold, sign-off
+     - +0.282 and +0.065 ns
+     - +0.206 and +0.069 ns
+   * - Flat setup and hold
+     - -0.127 ns on 8 endpoints, +0.046 ns
+     - +0.082 ns, +0.047 ns
+   * - Skew across both levels, slow and fast
+     - 0.713 and 0.344 ns
+     - 0.710 and 0.341 ns
+   * - Insertion, slow
+     - 3.639 ns
+     - 3.683 ns
+   * - Partition cell area
+     - 363,631 um2
+     - 356,267 um2
+   * - Hold buffers at the partition's clock-tree stage
+     - 762
+     - 427
+   * - Partition clock-pin slew, typical corner
+     - 120.7 ps
+     - 122.5 ps
+   * - Power, partition and whole block
+     - 39.2 and 169.5 mW
+     - 38.7 and 168.4 mW
+
+Other figures from sign-off: port skew of 0.276 ns at the partition and 0.185 ns at the top (limit 0.5). IR drop is 0.057% at the partition and 0.46% at the top (VSS). Mutants are 28 of 30 at the partition and 26 of 30 at the top, with survivors 8, 13, 26 and 28. The strict antenna check found four inputs at 200.6, ``out_e_out[17]`` in each partition, which may stand, and none over 220. Each own check's bad input failed as it must.
+
+Seen in the logs and left as they are:
+
+- The partition's last round inserted one SRAM slew buffer and resized five cells, and yet logged "0 nets rerouted". The nets that the repair changed had no wires left by the time the round counted them, so the count reads only nets whose wires it destroyed itself. Sign-off's routing and LVS checks passed on the result.
+- The fallback to sizing and pin swaps after GRT-0703 or RSZ-0074 is still in the ECO, although no round of closing10 or closing11 used it. The trial without the incremental router (e1) did not route cleanly, so its cause was not removed.
+- The flow and the flat check read the kit's standard-cell Liberty, and sign-off reads the platform's, which is about 3.6% faster. Flat setup (+0.082 ns) is therefore the tighter figure.

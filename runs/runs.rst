@@ -468,3 +468,25 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - not read
      - closing_runs.rst
+   * - closing11, fresh clone with an empty build folder, make signoff NUM_CORES=8 SIGNOFF_RECORD=--record
+     - ftic_phase
+     - 4a6698e
+     - GDS, views, full sign-off (SIGNOFF PASS), own checks
+     - +0.225
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 356,267
+     - closing_runs.rst
+   * - closing11, fresh clone with an empty build folder, make signoff NUM_CORES=8 SIGNOFF_RECORD=--record
+     - frome_tic
+     - 4a6698e
+     - GDS, full sign-off (SIGNOFF PASS), own checks
+     - +0.206
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 186,901
+     - closing_runs.rst

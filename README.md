@@ -4,35 +4,35 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 ![Top level, routed](runs/frome_tic_routed.png)
 
-**The design is not signed off.** The latest closing run is closing5 (runs/closing_runs.rst, "Third closing run"): the partition at commit 8a7760f (its stages up to the routed database taken from an earlier run with the same inputs), the top at commit 256998c, which changed only top files, the full sign-off of each level with `--record`, and the own checks. Both layouts are DRC and LVS clean. The top's sign-off is OPEN with 28 checks passed and only `levels` open, which follows the partition. The partition's sign-off is OPEN with 27 checks passed and only `slack` open: setup misses by 0.059 ns on 3 endpoints, the capture registers of the wrap feedthrough, whose hold padding at the east pin drives a 1 mm wire. Every sign-off miss is in signoff/pending with its figure and cause. Of the own checks, floorplan, scan shift, four-state reset, strict antennas and the clock insertion and skew across both levels (0.713 ns against 0.8 ns) pass. Flat timing across both levels meets hold and misses setup by 0.127 ns on 8 kernel MAC endpoints, two in each partition. It reads the kit's Liberty, which is about 3.6% slower than the one that sign-off reads. A fourth closing run, closing9, ran `make signoff` end to end in a fresh clone of commit dfa4c6f in 85 minutes, with the wrap capture registers placed at the east edge. Its partition missed setup by more (-0.133 ns) and failed two more checks, so that placement was reverted and closing5 stays the reference (runs/closing_runs.rst, "Fourth closing run"). Release 1.0 (commit 25857b7, runs/release_1.0.rst) is still the last hand-off, since the hand-off views were not rebuilt on closing5. The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
+**Both levels are signed off.** In closing11, `make signoff NUM_CORES=8 SIGNOFF_RECORD=--record` ran end to end in a fresh clone of commit 4a6698e with an empty build folder, in 93 minutes (runs/closing_runs.rst, "Sixth closing run"). It gave SIGNOFF PASS for `ftic_phase` (28 checks passed) and for `frome_tic` (29 checks passed, `levels` included), and every own check passed: floorplan, scan shift, four-state reset, strict antennas, flat timing across both levels in every mode at the slow and fast corners, and clock insertion and skew. signoff/pending is empty. The change that closed the partition's wrap feedthrough was to its hold budget (commit 0da75f7). Registered inputs are now padded against the fast corner's share of the 0.8 ns skew limit ("FROME-TIC partition port budgets", section "Hold"), where before they were padded against the whole slow-corner figure. The hand-off views were rebuilt from closing11 and read back (runs/handoff_views.rst), and release 2.0 is that run (runs/release_2.0.rst). The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
 
 ## Targets
 
-Each figure names the run and commit that made it. runs/runs.rst has every run; runs/closing_runs.rst has the closing runs (d475ab2, 25857b7 and closing5). closing5 is the partition of 8a7760f and the top of 256998c, signed off with `--record`.
+Each figure names the run and commit that made it. runs/runs.rst has every run, and runs/closing_runs.rst has the closing runs. closing11 is a fresh clone of 4a6698e, built from an empty build folder and signed off with `--record`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition: -0.059 ns on 3 endpoints (wrap feedthrough capture registers), missed; top: +0.282 ns on the partition's views; flat across both levels: -0.127 ns on 8 endpoints (kernel MAC, two in each partition; the flat check reads the kit's Liberty, sign-off the platform's), missed | closing5: full sign-off of each level, flat-timing |
-| Hold | fast corner, every mode | partition +0.065 ns; top +0.065 ns; flat +0.046 ns | closing5 |
-| Register port clock | 25 MHz, asynchronous | met at both levels | closing5 |
-| Scan shift | 25 MHz | met at both levels; every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94) | closing5, check-scan-shift |
-| Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, closing5 sign-off |
-| Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, closing5 sign-off |
-| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.639 ns slow, 1.595 ns fast | clock-tree-report (flat, extracted), closing5 |
-| Clock skew | at most 0.8 ns across both levels | 0.713 ns slow (top registers 2.93 to 3.39 ns, partitions 2.94 to 3.64 ns), 0.344 ns fast; 1.018 ns at 25857b7 | clock-tree-report, closing5 |
-| Clock-pin slew | at most 150 ps at the typical corner | partition 120.7 ps, top 105.1 ps | full sign-off, closing5 |
-| Starting utilization | 52% in partitions | 52.5% | check-floorplan on the placed partition, closing5 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.081%; top 0.94% (VDD) and 0.48% (VSS) at the strap ends | full sign-off, closing5 |
-| Power | reported | partition 39.2 mW on the workload; whole block 169.5 mW (four partitions included) | full sign-off, closing5 |
-| Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL; 24,026 and 11,879 placed | closing5 |
-| Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | closing5 |
-| DRC, LVS | clean, no waiver | clean at both levels | full sign-off, closing5 |
-| Antennas across the partition edge | the kit's rules | no ratio over 200 in the top's GDS | check-antenna-strict (own check, standing in for sign-off, which does not see them), closing5 |
-| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three; 4 scan chains per partition and 6 at the top | full sign-off, closing5 |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | full sign-off, closing5 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 18 of 20; top 27 of 30 and 20 of 20 when survivor 13 is set aside, 26 of 30 when it is not, since the test_mode run pulses the reset between clock edges (four runs of commit 50a5518; 27 of 30 in closing9) | mutants check at 50a5518, closing9 |
+| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition +0.225 ns; top +0.206 ns on the partition's views; flat across both levels +0.082 ns (the flat check and the flow read the kit's Liberty, sign-off the platform's) | closing11, 4a6698e: full sign-off of each level, flat-timing |
+| Hold | fast corner, every mode | partition +0.071 ns; top +0.069 ns; flat +0.047 ns | closing11, 4a6698e |
+| Register port clock | 25 MHz, asynchronous | met at both levels | closing11, 4a6698e |
+| Scan shift | 25 MHz | met at both levels and flat (+1.619 ns); every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94) | closing11, 4a6698e, check-scan-shift |
+| Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, closing11 sign-off |
+| Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, closing11 sign-off |
+| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.683 ns slow, 1.591 ns fast | clock-tree-report (flat, extracted), closing11, 4a6698e |
+| Clock skew | at most 0.8 ns across both levels | 0.710 ns slow (top registers 2.97 to 3.55 ns, partitions 3.06 to 3.68 ns), 0.341 ns fast | clock-tree-report, closing11, 4a6698e |
+| Clock-pin slew | at most 150 ps at the typical corner | partition 122.5 ps, top 115.6 ps | full sign-off, closing11, 4a6698e |
+| Starting utilization | 52% in partitions | 52.5% | check-floorplan on the placed partition, closing11, 4a6698e |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.047% (VDD) and 0.057% (VSS); top 0.41% (VDD) and 0.46% (VSS) at the strap ends | full sign-off, closing11, 4a6698e |
+| Power | reported | partition 38.7 mW on the workload; whole block 168.4 mW (four partitions included) | full sign-off, closing11, 4a6698e |
+| Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL; 23,594 and 12,438 in the final layouts; 77,372 across both levels | closing11, 4a6698e |
+| Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | closing11, 4a6698e |
+| DRC, LVS | clean, no waiver | clean at both levels | full sign-off, closing11, 4a6698e |
+| Antennas across the partition edge | the kit's rules | no ratio over 220 in the top's GDS, four inputs between 200 and 220 (200.6, `out_e_out[17]` in each partition) | check-antenna-strict (own check, standing in for sign-off, which does not see them), closing11, 4a6698e |
+| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three, flat too; 4 scan chains per partition and 6 at the top | full sign-off and flat-timing, closing11, 4a6698e |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | full sign-off, closing11, 4a6698e |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 18 of 20; top 26 of 30 and 20 of 20 (survivors 8, 13, 26 and 28; 27 of 30 in runs where survivor 13 is set aside) | full sign-off, closing11, 4a6698e |
 
-Open items are listed in signoff/pending. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is about 3.6% faster on the kernel MAC paths at the slow corner. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
+Open items would be listed in signoff/pending, which is empty at closing11. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is about 3.6% faster on the kernel MAC paths at the slow corner. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
 
 ## Repository
 
