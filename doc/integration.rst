@@ -3,7 +3,7 @@ FROME-TIC integration notes
 
 FROME-TIC removes the interleave spurs of the four-phase 533 MS/s converter. It takes the four 14-bit sub-ADC words of every 133 MHz cycle on its north edge and returns the corrected 64-bit vector 12 cycles later on its east edge, where it also takes the words of the slow reference ADC that adapt its kernels. The chip receives it as one hardened block, ``frome_tic``, in IHP SG13G2. Its GDS holds the four copies of the partition ``ftic_phase`` with their 16 SRAM macros. The register port (a 25 MHz request/acknowledge handshake), scan and memory BIST are on the south edge. Ports, registers and bus formats are defined in "FROME-TIC interface", and the design in "FROME-TIC plan".
 
-Unless a row says otherwise, every figure below was measured on the closing layout, which the closing run (``make signoff`` in a fresh clone of commit 25857b7) built for both levels, and each names its run. The block is not signed off (see "Open items").
+Unless a row says otherwise, every figure below was measured on the layout of closing11, the fresh ``make signoff`` of commit 4a6698e, and each names its run. Both levels passed sign-off in closing11 (see "Open items").
 
 Outline and pins
 ----------------
@@ -16,15 +16,15 @@ Outline and pins
      - Source
    * - Outline
      - 4430.4 x 1107.54 um, origin at the south-west corner
-     - final DEF, closing run, 25857b7
+     - final DEF, closing11, 4a6698e
    * - Partitions
      - four ``ftic_phase`` of 1012.8 x 967.68 um, orientation N, lower left corners at x = 24.96, 1078.08, 2131.2 and 3184.32 um, all at y = 103.78 um
-     - final DEF, closing run, 25857b7
+     - final DEF, closing11, 4a6698e
    * - Signal pins
      - 242 on the north, east and south edges, none on the west edge
-     - final DEF, closing run, 25857b7
+     - final DEF, closing11, 4a6698e
 
-The pins below are read from the final DEF of the closing run, and none has moved since the earlier layouts. Every signal pin is 0.2 um wide and reaches 0.8 um into the outline. Bits are placed in ascending order from west to east on the north and south edges, and from south to north on the east edge. The south edge holds its pins in alphabetical order. Spans are given between pin centres, and the pitch alternates between the two values because the pins sit on the routing tracks.
+The pins below are read from the final DEF of closing11. The floorplan and pin scripts are unchanged since release 1.0, and no pin has moved. Every signal pin is 0.2 um wide and reaches 0.8 um into the outline. Bits are placed in ascending order from west to east on the north and south edges, and from south to north on the east edge. The south edge holds its pins in alphabetical order. Spans are given between pin centres, and the pitch alternates between the two values because the pins sit on the routing tracks.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ The pins below are read from the final DEF of the closing run, and none has move
      - x 2623.20
      -
 
-Each group of sub-ADC pins lies straight above the ``adc_data`` pins of its partition, with its port buffers in the north band below. Every input pin drives the gate of one cell (two for ``reg_clk``). Most are ``sg13g2_buf_4``. ``ref_data``, ``reg_we``, 29 of the 32 ``reg_wdata`` bits, ``scan_in[4]`` and ``scan_in[5]`` drive hold delay cells (``sg13g2_dlygate4sd3_1``), ``scan_in[0]`` to ``scan_in[3]`` drive ``sg13g2_buf_8``, ``clk`` and ``reg_clk`` drive ``sg13g2_buf_16``, and the smallest gates are the ``sg13g2_buf_2`` behind ``ref_valid`` and the ``sg13g2_buf_1`` behind ``scan_en``. Every output pin is driven by an ``sg13g2_buf_4``. ``scan_in[2]`` is the only pin with an antenna diode (``sg13g2_antennanp``).
+Each group of sub-ADC pins lies straight above the ``adc_data`` pins of its partition, with its port buffers in the north band below. Every input pin drives the gate of one cell (two for ``reg_clk``), as read from the final netlist of closing11. Most are ``sg13g2_buf_4``. ``ref_data``, ``reg_we``, 20 of the 32 ``reg_wdata`` bits, 2 of the 16 ``reg_addr`` bits, ``scan_in[4]`` and ``scan_in[5]`` drive hold delay cells (``sg13g2_dlygate4sd3_1``), ``scan_in[0]`` to ``scan_in[3]`` drive ``sg13g2_buf_8``, ``clk`` and ``reg_clk`` drive ``sg13g2_buf_16``, and the smallest gates are the ``sg13g2_buf_1`` behind ``ref_valid`` and ``scan_en``. Every output pin is driven by an ``sg13g2_buf_4``. ``scan_in[0]`` and ``scan_in[1]`` are the only pins with an antenna diode (``sg13g2_antennanp``).
 
 Routing over the block
 ----------------------
@@ -198,28 +198,28 @@ The plan ("Power") gives 1.5% of the 3% static drop per rail to each level, whic
      - ``VSS``
      - Run, commit
    * - Top level, fed at the strap ends
-     - 0.884%
-     - 0.451%
-     - full sign-off of the top, closing run, 25857b7
+     - 0.413%
+     - 0.457%
+     - sign-off of the top, closing11, 4a6698e
    * - Partition
-     - 0.046%
-     - 0.079%
-     - full sign-off of the partition, closing run, 25857b7
+     - 0.047%
+     - 0.057%
+     - sign-off of the partition, closing11, 4a6698e
    * - Left to the chip grid of the 3%
-     - 2.07%
-     - 2.47%
+     - 2.54%
+     - 2.49%
      - the two rows above
    * - Power of the whole block on the workload
-     - 168.5 mW, each partition at the 38.8 mW of its own sign-off
+     - 168.4 mW, each partition at the 38.7 mW of its own sign-off
      -
-     - full sign-off of the top, closing run, 25857b7
+     - sign-off of the top, closing11, 4a6698e
 
 Clock
 -----
 
 ``clk`` enters on Metal2 in the channel between partitions 1 and 2, and drives an ``sg13g2_buf_16`` 30 um inside the north edge. The trunk runs down that channel to the south band. From there an H of equal buffers and wire reaches the four partitions' clock pins, in the middle of their south edges, and a branch with its own tree reaches the top's registers, which the flow balances against the partitions' registers. ``reg_clk`` has a tree of its own in the south band. The plan ("Clocking") caps the insertion at 5.1 ns and the skew at 0.8 ns, over every register and SRAM clock pin of both levels.
 
-Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracted with the flow's SPEF of both levels, every driver annotated, with the 5% OCV of the constraints. The first three rows come from the clock-tree report on the closing run's databases and SPEF. The closing run stopped its own checks when its flat timing failed, since its Makefile does not yet run them with ``-k``, so we ran ``make clock-tree-report`` on the same files afterwards. The next six come from a flat arrival session on the same netlists and SPEF, the two references from the hand-off run, and the port skew from sign-off, which extracts afresh.
+Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracted with the flow's SPEF of both levels, every driver annotated, with the 5% OCV of the constraints. The first three rows come from the clock-tree report that closing11 ran among its own checks. The next six come from a flat arrival session that we ran on the flat netlists and SPEF of closing11 in a scratch ``sta`` session, reading the func constraints with the same clock arrival code as the clock-tree report. The two references come from the hand-off run and agree with sign-off within 3 ps, and the port skew comes from sign-off, which extracts afresh.
 
 .. list-table::
    :header-rows: 1
@@ -229,57 +229,57 @@ Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracte
      - Fast (ns)
      - Run, commit
    * - Insertion at the latest sink, both levels
-     - 3.589
-     - 1.579
-     - ``make clock-tree-report`` on the databases of the closing run, 25857b7
+     - 3.683
+     - 1.591
+     - clock-tree report, closing11, 4a6698e
    * - Skew across both levels
-     - 1.018 (over the 0.8 ns budget)
-     - 0.399
+     - 0.710
+     - 0.341
      - the same run
-   * - Earliest sink (``out_data[26]``, a register of the top)
-     - 2.571
-     - 1.180
+   * - Earliest sink (a register of the top)
+     - 2.974 (``u_lms.aged_arrival[25]``)
+     - 1.250 (``u_regfile.command_addr[4]``)
      - the same run
    * - SRAM clock pins (``A_CLK`` of all 16, ``B_CLK`` of the 8 history macros)
-     - 2.982 to 3.162
-     - 1.316 to 1.396
-     - flat arrival session on the databases of the closing run, 25857b7
+     - 3.062 to 3.244
+     - 1.342 to 1.452
+     - flat arrival session on closing11, 4a6698e
    * - Registers of the partitions
-     - 3.122 to 3.589, mean 3.287
-     - 1.368 to 1.579, mean 1.448
+     - 3.095 to 3.683, mean 3.315
+     - 1.363 to 1.591, mean 1.461
      - the same session
    * - Registers of the top
-     - 2.571 to 3.311, mean 2.986
-     - 1.180 to 1.518, mean 1.336
+     - 2.974 to 3.545, mean 3.124
+     - 1.250 to 1.554, mean 1.379
      - the same session
    * - Registers that capture ``adc0_data`` to ``adc3_data``
-     - 3.208 to 3.383
-     - 1.427 to 1.480
+     - 3.282 to 3.438
+     - 1.451 to 1.526
      - the same session
    * - Registers that launch ``out_data`` and ``out_valid``
-     - 2.571 to 2.936
-     - 1.180 to 1.346
+     - 2.974 to 3.294
+     - 1.313 to 1.509
      - the same session
    * - Registers that capture ``ref_data`` and ``ref_valid``
-     - 2.573 to 3.227
-     - 1.184 to 1.443
+     - 2.974 to 3.244
+     - 1.314 to 1.444
      - the same session
    * - Reference of the ``clk`` port budgets, mean over the top's 990 registers
-     - 2.819
-     - 1.256
-     - ``make handoff``, closing run, 25857b7, partitions as their timing views
+     - 2.952
+     - 1.297
+     - ``make handoff`` on closing11, 4a6698e, partitions as their timing views
    * - Reference of the ``reg_clk`` port budgets, mean over its 94 registers
-     - 1.250
-     - 0.484
+     - 1.025
+     - 0.412
      - the same run
    * - Port skew, the farthest port register from its level's mean (limit 0.5)
-     - 0.239 in the partition, 0.394 at the top
-     - 0.104 and 0.148
-     - full sign-off of each level, closing run, 25857b7
+     - 0.276 in the partition, 0.185 at the top
+     - 0.090 and 0.123
+     - sign-off of each level, closing11, 4a6698e
 
 The sub-ADC output registers, the receiver of ``out_data`` and the reference ADC are clocked by the converter's own tree. Every port budget of the block counts from the mean clock arrival at the top's own registers of the port's clock, and not from the ``clk`` pin (the constraints use the sign-off helper ``at_mean_arrival``). If the converter's tree delivers the clock to its registers at our reference arrival, measured from the point where the two trees part, each budget below is a plain share of the cycle between two registers, and our insertion does not shorten it. A converter register clocked earlier than our reference gains that difference in setup margin on a sub-ADC word and loses it in hold margin, and for ``out_data`` the reverse holds at the receiver. The chip team should therefore balance the converter's tree to the reference rows of the table at each corner. The insertion cap is what keeps our reference close to a tree of the converter's size.
 
-Note that the sub-ADC words are captured inside the partitions, which the extracted layout clocks later than the top's registers. This adds to the setup margin of those inputs. Their hold check at the top uses the partitions' timing views and is met in the sign-off of the top.
+Note that the sub-ADC words are captured inside the partitions, which the extracted layout clocks later than the top's registers. This adds to the setup margin of those inputs. Their hold check at the top uses the partitions' timing views and is met in the sign-off of the top and in the flat timing of closing11. The flat session reads the top's registers about 0.17 ns later at the slow corner (mean 3.124 ns) than the reference, which comes from the top's own extraction with the partitions as timing views.
 
 Port budgets
 ------------
@@ -402,24 +402,24 @@ The block is fully scanned, with clock gates held open through ``scan_en``. In s
      - ``clk``
      - chain k of partitions 0, 1, 2 and 3 in that order
      - 2,056 each (4 x 514)
-     - ``check-scan-shift``, closing run, 25857b7
+     - ``check-scan-shift``, closing11, 4a6698e
    * - 3
      - ``clk``
      - chain 3 of partitions 0 to 3
      - 2,048 (4 x 512)
-     - ``check-scan-shift``, closing run, 25857b7
+     - ``check-scan-shift``, closing11, 4a6698e
    * - 4
      - ``clk``
      - the top's own ``clk`` registers
      - 990
-     - ``check-scan-shift``, closing run, 25857b7
+     - ``check-scan-shift``, closing11, 4a6698e
    * - 5
      - ``reg_clk``
      - the register port front end
      - 94
-     - ``check-scan-shift``, closing run, 25857b7
+     - ``check-scan-shift``, closing11, 4a6698e
 
-A load takes as many shift cycles as the longest chain has flops. Every chain shifted end to end in simulation of the final netlists. The shift timing is met at both levels, with +1.865 ns of setup and +0.043 ns of hold in the partition and +1.546 ns and +0.064 ns at the top (full sign-off, closing run, 25857b7).
+A load takes as many shift cycles as the longest chain has flops. Every chain shifted end to end in simulation of the final netlists. The shift timing is met at both levels, with +1.489 ns of setup and +0.071 ns of hold in the partition and +1.646 ns and +0.069 ns at the top (sign-off, closing11, 4a6698e).
 
 Memory BIST
 -----------
@@ -434,7 +434,7 @@ March C- runs on all 16 macros at once, port A of every macro and then port B of
    * - Entry
      - ``mbist_mode`` rises and stays high, with ``rst_n`` released and ``test_mode`` and ``scan_en`` low. The pin has its own synchronizer
    * - Run time
-     - ``mbist_done`` rises on the 5,148th rising edge of ``clk``, counting the first edge that samples ``mbist_mode`` high as the first, about 38.6 us at 7.5 ns (counted from the RTL of ``ftic_mbist`` at 2d3ee06)
+     - ``mbist_done`` rises on the 5,148th rising edge of ``clk``, counting the first edge that samples ``mbist_mode`` high as the first, about 38.6 us at 7.5 ns (counted from the RTL of ``ftic_mbist`` at 2d3ee06, which is unchanged up to 4a6698e)
    * - Done and fail
      - ``mbist_fail`` is set with ``mbist_done`` if any macro failed, and is valid while ``mbist_done`` is high. ``STATUS[2]``, ``STATUS[3]`` and ``MBIST_FAIL`` (bit 4p+k for macro k of partition p) give the same over the register port
    * - Exit
@@ -447,7 +447,7 @@ March C- runs on all 16 macros at once, port A of every macro and then port B of
 Hand-off views
 --------------
 
-``make handoff`` (handoff.mk) writes the views of both levels from their final databases into build/handoff, and reads each one back in a plain session. ``HANDOFF_PHASE_DIR`` and ``HANDOFF_TOP_DIR`` point it at a saved layout. ``make handoff-bad`` checks that broken copies fail the same read-backs. The run record "Hand-off views of both levels" describes the run on the closing layout (25857b7), in which all 26 read-backs passed with no warning and every broken copy failed.
+``make handoff`` (handoff.mk) writes the views of both levels from their final databases into build/handoff, and reads each one back in a plain session. ``HANDOFF_PHASE_DIR`` and ``HANDOFF_TOP_DIR`` point it at a saved layout. ``make handoff-bad`` checks that broken copies fail the same read-backs. The run record "Hand-off views of both levels" describes the run on the layout of closing11 (4a6698e), in which all 26 read-backs passed with no warning and every broken copy failed. The partition views carry the registered-hop hold budget of "FROME-TIC partition port budgets", section "Hold" (``-min`` -0.3 ns on the registered inputs and 0.35 ns on ``wrap_w_out``).
 
 .. list-table::
    :header-rows: 1
@@ -467,62 +467,71 @@ Hand-off views
    * - ``ftic_phase`` views
      - the same set for the partition, for timing the block from its netlists
 
-The views have known weaknesses:
+The views have known weaknesses, measured in the hand-off run on closing11:
 
-- ``write_timing_model`` sets the constraints' derates aside, so the timing views miss the 5% OCV inside the block and time their ports more optimistically than the netlist, by up to 0.228 ns in setup and 0.107 ns in hold. The partition's slow view shows ``wrap_e_in[5]`` at -0.001 ns of setup, where its netlist misses by 0.220 ns. Integration must add margin, or time the block from its netlists and SPEF.
-- The top's timing views give ``clk`` a ``min_clock_tree_path`` above its ``max_clock_tree_path`` (2.312 against 1.552 ns at the slow corner), because the two come from the top's own registers and from the partitions' clock pins, neither with the partitions' trees. Insertion and skew must be taken from the flat rows of "Clock", not from these arcs.
+- ``write_timing_model`` sets the constraints' derates aside, so the timing views miss the 5% OCV inside the block and time their ports more optimistically than the netlist, by up to 0.231 ns in setup (``ref_valid``) and 0.165 ns in hold (``reg_wdata[28]``), both on the top at the slow corner. Every netlist slack through a port is positive on this layout. About 0.10 ns of the top's hold gap remains with the derates at 1.0 and is not explained. Integration must add margin, or time the block from its netlists and SPEF.
+- The top's timing views give ``clk`` a ``min_clock_tree_path`` above its ``max_clock_tree_path`` (2.697 against 1.606 ns at the slow corner), because the two come from the top's own registers and from the partitions' clock pins, neither with the partitions' trees. Insertion and skew must be taken from the flat rows of "Clock", not from these arcs.
 - Both timing views list ``VDD`` and ``VSS`` as plain input pins.
 - The resolved SDC files hold for one layout and corner only.
-- The SPEF is the flow's extraction. Sign-off extracts afresh and reads the partition's setup slack differently.
+- The SPEF is the flow's extraction. Sign-off extracts afresh and reads a different setup slack (+0.225 ns against +0.184 ns in the partition at the slow corner).
 
 Open items
 ----------
 
-Both levels fail sign-off in the closing run, and DRC and LVS are clean at both. The partition passes 25 checks, with slack, clocks and electrical open on the pending list, and fails the record check because its main figures moved from the recorded run. The top passes 24 checks and fails gate-level simulation and the record check. Its slack and electrical checks failed only because their pending rows had nothing left under them, and those rows have since been removed. The first six rows below were the pending list of sign-off at release 1.0. After the third closing run only the partition's setup on the wrap feedthrough, the top's ``levels`` and the mutant tool row are pending (signoff/pending, runs/closing_runs.rst), and the gate-level failure was a bench fault (runs/gatesim_reset_edge.rst).
+Both levels pass sign-off in closing11 (``SIGNOFF PASS ftic_phase: 28 passed`` and ``SIGNOFF PASS frome_tic: 29 passed``), with DRC and LVS clean at both and nothing on the pending list. The own checks of that run passed as well: floorplan, scan shift, four-state reset, strict antenna, flat timing and the clock-tree report. The figures that the release 1.0 notes listed as open now read as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
-     - Run, commit
+     - Release 1.0 (closing run, 25857b7)
+     - closing11 (4a6698e)
+     - Source in closing11
    * - Partition setup, slow corner
-     - -0.168 ns on 4 endpoints (0.30 ns in all), ``wrap_e_in`` to ``neighbours[5]`` and ``neighbours[3]``, and the kernel MAC's ``high_partial[66]`` and ``[67]``
-     - full sign-off of the partition, closing run, 25857b7
+     - -0.168 ns on 4 endpoints
+     - +0.225 ns (``wrap_e_in[5]`` to ``neighbours[5]``)
+     - sign-off of the partition
    * - Partition clock-pin slew, typical corner
-     - 159.7 ps against 150 ps on 12 of 2,054 pins (worst ``u_bus_node.delay_data[58]``)
-     - the same run
+     - 159.7 ps on 12 pins (limit 150)
+     - 122.5 ps, no pin over
+     - the same
    * - Partition slew at SRAM inputs, slow corner
-     - 4 pins over 0.595 ns, worst 0.641 ns (``A_BIST_WEN`` of the kernel macros)
-     - the same run
-   * - Top level, through the partition
-     - fails while the partition's sign-off fails
-     - full sign-off of the top, closing run, 25857b7
-   * - Top mutant score (a tool item)
-     - 25 of 30 caught (bar 26) with survivor 13 counted, which the check sets aside only when its own proof finishes in time. None of the survivors shows at the ports
-     - the same run
+     - 4 pins over 0.595 ns, worst 0.641 ns
+     - worst 0.463 ns (``A_BIST_DIN[46]`` of a kernel macro), no pin over
+     - the same
+   * - Top setup and hold, slow and fast corners
+     - failed through the partition
+     - setup +0.206 ns (slow), hold +0.069 ns (fast)
+     - sign-off of the top
+   * - Top mutant score
+     - 25 of 30 caught (bar 26)
+     - 26 of 30 caught (86.7%, bar 85%), 4 survivors
+     - the same
    * - Top gate-level simulation of the final netlist
-     - ``out_data`` is wrong in two of its four 16-bit lanes (3 and 1) in 10 of the 12 tests, from cycle 18 of each run, while ``out_valid`` is still low, and on every later cycle (806 mismatches in ``workload``). The synthesis netlist passes and the final netlist is proven equal to the RTL, so a race between clock paths in the simulation without delays is suspected
-     - the same run
-   * - Flat setup across both levels
-     - setup -0.348 ns on 59 endpoints at the slow corner in func and mbist (11 at the top, 12 in each partition, worst into ``u_kernel_mac.high_partial[66]``). Hold -0.024 ns at the fast corner on 4 endpoints and -0.014 ns at the slow one on 1, all on ``out_data`` from its output registers to the pins
-     - ``make flat-timing``, closing run, 25857b7
-   * - Skew across both levels
-     - 1.018 ns at the slow corner against 0.8 ns, with the top's registers from 2.571 ns and the partitions' up to 3.589 ns. 0.399 ns at the fast corner
-     - ``make clock-tree-report`` on the databases of the closing run, 25857b7
-   * - Timing views against the netlists
-     - optimistic by up to 0.228 ns, see "Hand-off views"
-     - ``make handoff``, closing run, 25857b7
-   * - Abstract at the chip level
-     - read and linked, but never used by a chip router for pin access
-     - ``make handoff``, closing run, 25857b7
+     - ``out_data`` wrong in two lanes
+     - passed
+     - the same
+   * - Flat timing across both levels
+     - setup -0.348 ns, hold -0.024 ns
+     - setup +0.082 ns (slow, ``lms_step[3]`` to ``u_lms.sum[3]``), hold +0.047 ns (fast, ``reg_wdata[28]``), in func, scan_shift and mbist
+     - ``make flat-timing``
+   * - Skew across both levels (limit 0.8 ns)
+     - 1.018 ns (slow)
+     - 0.710 ns (slow), 0.341 ns (fast)
+     - clock-tree report
 
-The strict antenna check of the top's GDS, with the partitions in it, passed in the closing run with no ratio over 220. One input stands at 214.2, a hold delay cell on ``out_e_out[7]`` at the east end, and the drawn bad input failed as it must.
+The strict antenna check of the top's GDS, with the partitions in it, passed in closing11 with no ratio over 220. Four inputs stand at 200.6, the ``SCD`` input of ``out_e_out[17]`` in each partition, and the drawn bad input failed as it must. The flat timing and clock-tree report also failed on their bad input (the partition SPEF with dropped nets) as they must.
+
+These weaknesses still hold:
+
+- The timing views are optimistic against the netlists, and the top's ``clk`` clock-tree arcs are reversed (see "Hand-off views").
+- The abstract was read and linked, but never used by a chip router for pin access.
+- The sign-off of the top does not check the antenna of the partition inputs, since the partition's abstract carries no antenna figures. Only the strict antenna check of the merged GDS covers them.
 
 These were not checked, or rest on an estimate:
 
 - The kit ships every SRAM view at the slow, typical and fast corners, but its fast SRAM view is at -55 C while the cells' is at -40 C, and the fast sessions pair the two.
 - Scan capture (``test_mode`` high, ``scan_en`` low) has no mode of its own. Its paths between registers are those of ``func``, and the reset pins with the bypass on are timed in ``scan_shift`` only.
-- The IR drop is static, at the power of one workload, with ideal sources at the strap ends.
+- The IR drop is static, at the power of one workload, with ideal sources at the strap ends. The power leaves out glitch power, since its activity comes from a simulation without cell delays.
 - The BIST run time is counted from the RTL, not measured on the layout.
-- The flat timing's bad input did not run in the closing run, which stopped after the flat timing failed.
+- DRC density was not checked by sign-off at either level.
