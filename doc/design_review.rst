@@ -82,3 +82,8 @@ The plan was checked against the statement of work by working concrete cases thr
      - serious
      - The first ``kernel_swap`` after a reset or BIST run marks the kernel loaded. Until then, and for words whose sample precedes that swap, the engine drops the word and counts it in ``LMS_DROPPED``
      - ``lms`` (kernel macros filled at power-up by ``+sram_fill``, words before the first load), ``mbist`` (words after stopped runs until the host reloads and swaps), ``lms_limits`` (words around the swap after a reset)
+   * - 15
+     - Registered inputs were padded against the whole 0.8 ns skew limit at the fast corner (``-min`` of -0.7 ns), but the limit holds at the slow corner, where the tree's delays are about 2.3 times those at the fast one. On ``wrap_e_in`` the padding then cost about 2.5 ns at the slow corner, where the input's setup budget leaves 2.67 ns for the whole path to the edge-2 register, and four layouts missed setup there by 0.06 to 0.17 ns
+     - serious
+     - The receiver pads against the fast corner's share of the limit, 0.4 ns, so registered inputs have a ``-min`` of -0.3 ns and ``wrap_w_out`` 0.35 ns. The top's sign-off still times these hops through the partition's fast view, and flat timing at the fast corner checks the real skew
+     - closing10 and closing11 (runs/closing_runs.rst): the partition meets setup by +0.225 ns and hold by +0.071 ns at sign-off, and flat hold across both levels is +0.047 ns
