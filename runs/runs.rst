@@ -490,3 +490,25 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 186,901
      - closing_runs.rst
+   * - closing11 release bars, signoff run --release on closing11's databases, 5 min a level
+     - ftic_phase
+     - 4a6698e
+     - full sign-off with the release bars (SIGNOFF PASS)
+     - +0.225
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 356,267
+     - release_2.0.rst
+   * - closing11 release bars, signoff run --release on closing11's databases, 5 min a level
+     - frome_tic
+     - 4a6698e
+     - full sign-off with the release bars (SIGNOFF PASS)
+     - +0.206
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 186,901
+     - release_2.0.rst
