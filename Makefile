@@ -22,7 +22,7 @@ export STAGE_PARAMS = $(SYNTH_PARAMS) $(ABC_DELAY_PS)
 .PHONY: synth-phase floorplan-phase scan-phase pdn-phase place-phase cts-phase grt-phase route-phase \
 	route-spef-phase eco-phase final-phase gds-phase timing-phase abstract-phase phase synth-top floorplan-top pdn-top place-top \
 	cts-top grt-top route-top route-spef-top eco-top final-top gds-top timing-top top check-timing-bad \
-	check-floorplan check-floorplan-bad image-phase image-top ci ci-function ci-flow ci-early signoff clean-phase clean-top
+	check-floorplan check-floorplan-bad image-phase image-top ci ci-function ci-flow ci-early signoff signoff-extra-rules clean-phase clean-top
 
 # PARTITION
 synth-phase:
@@ -329,6 +329,14 @@ signoff: phase top
 	$(MAKE) -k --no-print-directory -f checks.mk flat-timing clock-tree-report flat-timing-bad \
 		CHECK_PHASE_SPEF='build/ftic_phase/final_{corner}.spef' \
 		CHECK_TOP_SPEF='build/frome_tic/final_{corner}.spef' || status=1; \
+	exit $$status
+
+# The kit's extra DRC rules, which a release leaves out above 10,000 cells. Each
+# level's full sign-off runs once more with them, in a folder of its own.
+signoff-extra-rules: phase top
+	@status=0; \
+	signoff run -j $(NUM_CORES) signoff/ftic_phase.extra_rules.toml --out build/signoff/extra_rules_ftic_phase || status=1; \
+	signoff run -j $(NUM_CORES) signoff/frome_tic.extra_rules.toml --out build/signoff/extra_rules_frome_tic || status=1; \
 	exit $$status
 
 clean-phase:

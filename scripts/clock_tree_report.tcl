@@ -6,39 +6,8 @@ set clock_report $::env(CLOCK_REPORT)
 set clock_failures $annotation_failures
 
 # SINKS
-# Every register and macro clock pin of both levels. The SRAMs' BIST clock
-# pins share the functional clock's net but are listed all the same.
-set sinks [sta::all_registers -clock_pins]
-foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-    if { [string match *_CLK [get_property $pin lib_pin_name]] && $pin ni $sinks } {
-      lappend sinks $pin
-    }
-  }
-}
-
-# ARRIVALS
-# The late arrival of the rising clock at each sink, less the time of the
-# clock edge that launched it. Paths through a clock gate's enable carry data
-# tags and are skipped.
-proc clock_arrivals {pin} {
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] match clock mark kind] } {
-      continue
-    }
-    set edge [expr {$mark == "^" ? "rise" : "fall"}]
-    set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
-    if { ![dict exists $found $clock] || $time > [lindex [dict get $found $clock] 0] } {
-      dict set found $clock [list $time $kind]
-    }
-  }
-  $paths finish
-  return $found
-}
+source [file dirname [info script]]/clock_arrivals.tcl
+set sinks [clock_sinks]
 
 sta::worst_slack_cmd max
 set ideal {}

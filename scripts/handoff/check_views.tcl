@@ -3,13 +3,14 @@ source $::env(FLOW_DIR)/common.tcl
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set failures {}
-set notes [list "abstract: $::env(HANDOFF_LEF)" "timing view: $::env(HANDOFF_LIB)"]
+set notes [list "abstract: $::env(HANDOFF_LEF)" "late view: $::env(HANDOFF_LATE_LIB)" "early view: $::env(HANDOFF_EARLY_LIB)"]
 
 # TEST TOP
 # The block is read only through its views, under a top that wires each of
 # its pins to a port of the same name.
-set extra_libs($corner) $::env(HANDOFF_LIB)
 read_libraries $corner
+read_liberty -max $::env(HANDOFF_LATE_LIB)
+read_liberty -min $::env(HANDOFF_EARLY_LIB)
 read_physical
 read_lef $::env(HANDOFF_LEF)
 read_verilog $::env(HANDOFF_TEST_TOP)
@@ -42,7 +43,7 @@ foreach mterm [$master getMTerms] {
     lappend abstract [$mterm getName]
   }
 }
-set lib_cell [get_lib_cells */$level]
+set lib_cell [get_lib_cells ${level}_${corner}_late/$level]
 set timing {}
 set buses {}
 foreach pin [get_lib_pins [get_full_name $lib_cell]/*] {
@@ -94,35 +95,146 @@ if { $paths == 0 } {
 lappend notes [format "report_checks: %d paths, worst setup %.3f ns, hold %.3f ns" $paths \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
-# The full netlist under the same SDC, port by port, for comparison. Ports
-# held by case analysis read 0 for both and are left out.
+# PORTS AGAINST THE NETLIST
+# The views carry the derates in their delays, so the SDC's derates must not
+# apply to them again. Every port must time no more optimistically through
+# the views than through the netlist with its parasitics under the same SDC.
+# Ports held by case analysis read 0 for both and are left out.
+foreach view {late early} {
+  foreach early_late {early late} {
+    set_timing_derate -$early_late -cell_delay 1.0 [get_lib_cells ${level}_${corner}_$view/$level]
+  }
+}
 source [file dirname [info script]]/slack.tcl
+set tolerance 0.005
 set channel [open $::env(HANDOFF_RECORD)]
 set netlist {}
-foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
-  dict set netlist [lindex $line 0] [lrange $line 1 end]
+set clocks {}
+foreach line [split [string trim [read $channel]] "\n"] {
+  if { [lindex $line 0] ni {design driven wire} } {
+    dict set netlist [lindex $line 0] [lrange $line 1 end]
+  }
 }
 close $channel
-set worst {}
+set channel [open $::env(HANDOFF_RECORD)]
+foreach line [split [string trim [read $channel]] "\n"] {
+  if { [lrange $line 0 1] == "driven clock" } {
+    dict set clocks [lindex $line 2] [lrange $line 3 4]
+  }
+}
+close $channel
+set pin_delays {}
+set channel [open $::env(HANDOFF_DRIVE)]
+foreach line [split [string trim [read $channel]] "\n"] {
+  if { [lindex $line 0] == "wire" } {
+    dict set pin_delays [lindex $line 1] [lindex $line 3] [lindex $line 4] [lindex $line 5]
+  }
+}
+close $channel
+if { [dict size $netlist] == 0 || [dict size $clocks] == 0 } {
+  error "no port or no clock in $::env(HANDOFF_RECORD)"
+}
+set gaps {}
+set compared 0
+set optimistic 0
 foreach line [lrange [slack_record] 1 end] {
   set name [lindex $line 0]
-  if { ![dict exists $netlist $name] || ([lindex $line 1] == 0 && [lindex $line 2] == 0) } {
+  if { ![dict exists $netlist $name] } {
+    lappend failures "$name is timed through the views but not in the netlist"
     continue
   }
-  foreach slack [lrange $line 1 end] reference [dict get $netlist $name] side {setup hold} {
-    if { ![regexp {^-?[0-9.]+$} $slack] || ![regexp {^-?[0-9.]+$} $reference] } {
+  set reference [dict get $netlist $name]
+  dict unset netlist $name
+  if { [lrange $line 1 end] == {0.0 0.0} && $reference == {0.0 0.0} } {
+    continue
+  }
+  foreach slack [lrange $line 1 end] expected $reference side {setup hold} {
+    if { $expected == "INF" } {
       continue
     }
-    foreach key {view netlist} value [list $slack $reference] {
-      if { ![dict exists $worst $side $key] || $value < [lindex [dict get $worst $side $key] 0] } {
-        dict set worst $side $key [list $value $name]
+    if { ![string is double -strict $slack] || ![string is double -strict $expected] } {
+      lappend failures "$name $side slack $slack through the views, $expected in the netlist"
+      continue
+    }
+    incr compared
+    set gap [expr {$slack - $expected}]
+    if { ![dict exists $gaps $side] || $gap > [lindex [dict get $gaps $side] 0] } {
+      dict set gaps $side [list $gap $name $slack $expected]
+    }
+    if { $gap > $tolerance } {
+      incr optimistic
+      if { $optimistic <= 10 } {
+        lappend failures [format "%s %s slack %.3f ns through the views, %.3f ns in the netlist" $name $side $slack $expected]
       }
     }
   }
 }
+foreach name [dict keys $netlist] {
+  if { [lsearch -exact [dict get $netlist $name] INF] < 0 } {
+    lappend failures "$name is timed in the netlist but not through the views"
+  }
+}
+if { $optimistic > 10 } {
+  lappend failures "[expr {$optimistic - 10}] more port slacks more optimistic than the netlist"
+}
+lappend notes "port slacks compared: $compared, more optimistic than the netlist by over [expr {$tolerance * 1000}] ps: $optimistic"
 foreach side {setup hold} {
-  lappend notes [format "worst %s through a port: view %.3f ns at %s, netlist %.3f ns at %s" \
-    $side {*}[dict get $worst $side view] {*}[dict get $worst $side netlist]]
+  if { [dict exists $gaps $side] } {
+    lappend notes [format "largest %s gap, views less netlist: %+.4f ns at %s (%.3f against %.3f ns)" \
+      $side {*}[dict get $gaps $side]]
+  }
+}
+
+# CLOCK TREE PATHS
+# In each view the clock pin's min and max clock tree paths give the earliest
+# and latest clock arrival at the sinks after the pin. The record has the
+# arrivals in the netlist with the derates, from the port with its driving
+# cell, and the delay to the pin under the same cell is taken off.
+set clock_tolerance 0.020
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set ports [lmap source [get_property $clock sources] {get_full_name $source}]
+  if { ![dict exists $clocks $name] } {
+    lappend failures "no clock arrivals of $name in the record"
+    continue
+  }
+  lassign [dict get $clocks $name] driven_earliest driven_latest
+  foreach view {late early} file [list $::env(HANDOFF_LATE_LIB) $::env(HANDOFF_EARLY_LIB)] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach port $ports {
+      if { ![dict exists $pin_delays $port rise min] || ![dict exists $pin_delays $port rise max] } {
+        lappend failures "no delay to the pin $port in $::env(HANDOFF_DRIVE)"
+        continue
+      }
+      set earliest [expr {$driven_earliest - [dict get $pin_delays $port rise min]}]
+      set latest [expr {$driven_latest - [dict get $pin_delays $port rise max]}]
+      set paths {}
+      if { [regexp "pin\\(\"$port\"\\) \\{(.*?)\n    \\}\n" $text match block] } {
+        foreach {match kind value} [regexp -all -inline \
+          {timing_sense : positive_unate;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $block] {
+          dict set paths $kind $value
+        }
+      }
+      if { [dict size $paths] != 2 } {
+        lappend failures "$view view: no min and max clock tree path on $port"
+        continue
+      }
+      set minimum [dict get $paths min]
+      set maximum [dict get $paths max]
+      lappend notes [format "%s view, %s: clock tree paths %.3f to %.3f ns, netlist arrivals %.3f to %.3f ns after the pin (%.3f to %.3f ns after the port)" \
+        $view $port $minimum $maximum $earliest $latest $driven_earliest $driven_latest]
+      if { $minimum > $maximum } {
+        lappend failures [format "%s view: min_clock_tree_path %.3f ns above max_clock_tree_path %.3f ns on %s" \
+          $view $minimum $maximum $port]
+      }
+      if { abs($minimum - $earliest) > $clock_tolerance || abs($maximum - $latest) > $clock_tolerance } {
+        lappend failures [format "%s view: clock tree paths %.3f to %.3f ns on %s, netlist arrivals %.3f to %.3f ns" \
+          $view $minimum $maximum $port $earliest $latest]
+      }
+    }
+  }
 }
 
 # VERDICT
