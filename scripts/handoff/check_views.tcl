@@ -161,6 +161,9 @@ foreach line [lrange [slack_record] 1 end] {
     if { ![dict exists $gaps $side] || $gap > [lindex [dict get $gaps $side] 0] } {
       dict set gaps $side [list $gap $name $slack $expected]
     }
+    if { ![dict exists $gaps $side,low] || $gap < [lindex [dict get $gaps $side,low] 0] } {
+      dict set gaps $side,low [list $gap $name $slack $expected]
+    }
     if { $gap > $tolerance } {
       incr optimistic
       if { $optimistic <= 10 } {
@@ -182,6 +185,8 @@ foreach side {setup hold} {
   if { [dict exists $gaps $side] } {
     lappend notes [format "largest %s gap, views less netlist: %+.4f ns at %s (%.3f against %.3f ns)" \
       $side {*}[dict get $gaps $side]]
+    lappend notes [format "smallest %s gap, views less netlist: %+.4f ns at %s (%.3f against %.3f ns)" \
+      $side {*}[dict get $gaps $side,low]]
   }
 }
 
