@@ -447,7 +447,7 @@ March C- runs on all 16 macros at once, port A of every macro and then port B of
 Hand-off views
 --------------
 
-``make handoff`` (handoff.mk) writes the views of both levels from their final databases into build/handoff, and reads each one back in a plain session. ``HANDOFF_PHASE_DIR`` and ``HANDOFF_TOP_DIR`` point it at a saved layout. ``make handoff-bad`` checks that broken copies fail the same read-backs. The run record "Hand-off views of both levels" describes the run on the layout of closing11 (4a6698e), in which all 26 read-backs passed with no warning and every broken copy failed. The partition views carry the registered-hop hold budget of "FROME-TIC partition port budgets", section "Hold" (``-min`` -0.3 ns on the registered inputs and 0.35 ns on ``wrap_w_out``).
+``make handoff`` (handoff.mk) writes the views of both levels from their final databases into build/handoff, and reads each one back in a plain session. ``HANDOFF_PHASE_DIR`` and ``HANDOFF_TOP_DIR`` point it at a saved layout. ``make handoff-bad`` checks that broken copies fail the same read-backs. The run record "Hand-off views of both levels" describes the run of release 2.1 on the layout of closing11, in which all 26 read-backs passed with no warning and every broken copy failed.
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +458,8 @@ Hand-off views
      - copied from the flow, with the four partitions merged into the top
    * - ``frome_tic.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the top's final database
-   * - ``frome_tic_{slow,typ,fast}.lib``
-     - ``write_timing_model``, one corner a session, on the func constraints with the top's SPEF and the partition's Liberty of the same corner
+   * - ``frome_tic_{slow,typ,fast}_late.lib``, ``frome_tic_{slow,typ,fast}_early.lib``
+     - ``write_timing_model``, one corner a session, on the flat netlists of both levels with their SPEF, the derates in every delay
    * - ``final.v``, ``final_{slow,typ,fast}.spef``
      - copied from the flow and its own extraction
    * - ``frome_tic.MODE.CORNER.sdc``
@@ -467,13 +467,62 @@ Hand-off views
    * - ``ftic_phase`` views
      - the same set for the partition, for timing the block from its netlists
 
-The views have known weaknesses, measured in the hand-off run on closing11:
+A chip session reads the two views of a corner as a min/max pair and leaves them underated, because they carry the block's 5% OCV already:
 
-- ``write_timing_model`` sets the constraints' derates aside, so the timing views miss the 5% OCV inside the block and time their ports more optimistically than the netlist, by up to 0.231 ns in setup (``ref_valid``) and 0.165 ns in hold (``reg_wdata[28]``), both on the top at the slow corner. Every netlist slack through a port is positive on this layout. About 0.10 ns of the top's hold gap remains with the derates at 1.0 and is not explained. Integration must add margin, or time the block from its netlists and SPEF.
-- The top's timing views give ``clk`` a ``min_clock_tree_path`` above its ``max_clock_tree_path`` (2.697 against 1.606 ns at the slow corner), because the two come from the top's own registers and from the partitions' clock pins, neither with the partitions' trees. Insertion and skew must be taken from the flat rows of "Clock", not from these arcs.
+.. code-block:: tcl
+
+   read_liberty -max frome_tic_slow_late.lib
+   read_liberty -min frome_tic_slow_early.lib
+   set views [get_lib_cells {frome_tic_slow_late/frome_tic frome_tic_slow_early/frome_tic}]
+   set_timing_derate -early 1.0 -cell_delay $views
+   set_timing_derate -late 1.0 -cell_delay $views
+
+Read so under the hand-off SDC of the corner, no port of either level reads more than 2.7 ps more setup or hold slack through the views than through the netlists with their SPEF, at any of the three corners. The pin ``clk`` of ``frome_tic`` gives as ``min_clock_tree_path`` and ``max_clock_tree_path`` the earliest and latest arrival at every register and SRAM of both levels after the pin, with the derates (2.603 and 3.630 ns slow, 1.084 and 1.567 ns fast), and ``reg_clk`` likewise (0.642 and 0.820 ns slow). The chip adds its own delay to the pin, which under the hand-off SDC's ``sg13g2_buf_2`` is 0.042 to 0.053 ns on ``clk`` at the slow corner.
+
+The views have these limits:
+
+- The port nets are corrected for the hand-off SDC's driving cell, ``sg13g2_buf_2``, and the 20 fF output load. A much stronger chip driver sees less of a long port net's resistance, which the correction (up to 34 ps at the top, on ``scan_in[0]``) does not follow.
+- Only func is modelled. The scan_shift and mbist constraints are handed off for timing the netlists.
 - Both timing views list ``VDD`` and ``VSS`` as plain input pins.
 - The resolved SDC files hold for one layout and corner only.
-- The SPEF is the flow's extraction. Sign-off extracts afresh and reads a different setup slack (+0.225 ns against +0.184 ns in the partition at the slow corner).
+- The SPEF is the flow's extraction, without fill. Sign-off extracts afresh and reads a different setup slack (+0.225 ns against +0.184 ns in the partition at the slow corner).
+
+Fill and spare cells
+--------------------
+
+Neither level carries fill. The last stage of the flow (flow/final.tcl) fills the empty sites of each level's rows with the plain filler cells ``sg13g2_fill_8``, ``sg13g2_fill_4``, ``sg13g2_fill_2`` and ``sg13g2_fill_1`` (``fill_cells`` in both settings files), and with no decap cell, since the kit's decap cells break Metal1 spacing (M1.b). The kit's netlist gives these fillers no transistor, and their LEF holds only the Metal1 supply rails. No stage draws metal, Activ or GatPoly fill, or any shape that marks where fill may not go: flow/stream_gds.py writes the DEF's wires and vias and fills the cells from the kit's GDS and the partition's, and adds nothing else. The GDS of both levels, and the ``final.gds`` of the hand-off, are therefore without fill on every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routing layers
+     - Power layers
+     - Chip fill inside the outline
+     - Keep-out
+   * - ``ftic_phase``
+     - Metal2 to Metal5 (``signal_layers``, and ``top_layer`` in sign-off), Metal1 inside the cells
+     - Metal1 rails, TopMetal1 straps 4 um at 50.4 um (the supply pins), Metal5 straps 1.8 um at 25.2 um over the SRAMs
+     - allowed on every layer, and needed
+     - none defined
+   * - ``frome_tic``, its own regions
+     - Metal2 to TopMetal1 (``signal_layers``, and ``top_layer`` in sign-off), Metal1 inside the cells
+     - Metal1 rails, TopMetal1 straps 4 um at 50.4 um, TopMetal2 straps 10 um wide over the whole outline (the supply pins)
+     - allowed on every layer, and needed
+     - none defined
+   * - SRAM macros, four in each partition
+     - the kit's LEF obstructs Metal1 and Metal3 over the whole macro and Metal2 and Metal4 in part, has its pins on Metal2 and Metal4, and holds nothing above Metal4
+     - the macros' Metal4 supply pins, under the partition's Metal5 straps
+     - Metal5 and above only (see below)
+     - none defined
+
+The repository defines no fill keep-out at either level, neither a blockage for fill nor an exclusion layer nor a rule in the constraints. The chip should therefore fill the block's outline as it fills the rest of the die, with the kit's fill rules, which keep fill at their spacing from drawn shapes. It should fill the merged GDS and not the abstract, which blocks Metal1 to TopMetal2 over the whole outline (see "Routing over the block") and so hides every gap. Over the 16 SRAM macros the chip should leave Activ, GatPoly and Metal1 to Metal4 unfilled, since the macros' own layout lies there. Nothing in their LEF stops fill on Metal5 and the two top metals, between the partition's wires and straps. Whether the kit's SRAM GDS carries shapes of its own that exclude fill was not checked.
+
+No timing figure includes fill. flow/extract.tcl extracts each level's final database, which holds the filler cells but no fill, and sign-off extracts afresh from the same database (``files.odb`` in signoff/ftic_phase.toml and signoff/frome_tic.common.toml). The flow's SPEF, which the hand-off copies and the flat timing reads, and every sign-off figure therefore leave out the coupling capacitance of fill. Its effect was not measured. After its fill, the chip must extract the block with the fill inside and around it and time it again. The margin available is the slack at sign-off in closing11 (4a6698e): setup +0.225 ns and hold +0.071 ns in the partition, setup +0.206 ns and hold +0.069 ns at the top, and setup +0.082 ns and hold +0.047 ns in the flat timing across both levels, the smallest of the three.
+
+The block has no spare cells. No script under flow/ or scripts/, and no target of the Makefile, places spare cells or gates, and ``filler_placement`` in flow/final.tcl is the last placement. A metal-only change can therefore only rewire the logic that is there, and the buffers and delay cells that the flow already placed, each taken out of the path it serves. Any change that needs a new gate needs new base layers. The fillers cannot stand in: the kit's 84 standard cells include no gate-array or metal-programmable cell, its filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) have no transistor, and its decap cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``), which the block does not use, are capacitors between the supplies.
+
+The kit's density rules were not run on either level. Neither signoff/ftic_phase.toml nor signoff/frome_tic.toml sets ``[decks] density``, the sign-off option that checks "the kit's density rules, after fill" (``signoff help decks``), and the release-bar runs on closing11 noted that density was not checked (runs/release_2.0.rst). On a block without fill the rules would judge layers that the chip's fill has still to complete, so density is only meaningful on the chip's GDS after its fill, and it stays a check of the chip.
 
 Open items
 ----------
@@ -522,9 +571,11 @@ Both levels pass sign-off in closing11 (``SIGNOFF PASS ftic_phase: 28 passed`` a
 
 The strict antenna check of the top's GDS, with the partitions in it, passed in closing11 with no ratio over 220. Four inputs stand at 200.6, the ``SCD`` input of ``out_e_out[17]`` in each partition, and the drawn bad input failed as it must. The flat timing and clock-tree report also failed on their bad input (the partition SPEF with dropped nets) as they must.
 
+Release 2.1 repeated every figure of closing11 in two record runs, and ran each level's full sign-off once more with the kit's extra DRC rules (``extra_rules = true``). Both passed, with no marker from the 862 rules (runs/release_2.1.rst).
+
 These weaknesses still hold:
 
-- The timing views are optimistic against the netlists, and the top's ``clk`` clock-tree arcs are reversed (see "Hand-off views").
+- The timing views follow the netlists under the hand-off SDC's driving cell and loads only (see "Hand-off views").
 - The abstract was read and linked, but never used by a chip router for pin access.
 - The sign-off of the top does not check the antenna of the partition inputs, since the partition's abstract carries no antenna figures. Only the strict antenna check of the merged GDS covers them.
 

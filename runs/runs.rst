@@ -512,3 +512,91 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 186,901
      - release_2.0.rst
+   * - release 2.1, make signoff NUM_CORES=8 SIGNOFF_RECORD=--record in the checkout from an empty build folder, 88 min
+     - ftic_phase
+     - 3cbc431 (sign-off configuration split uncommitted, committed unchanged in 000e55e)
+     - GDS, full sign-off (SIGNOFF PASS), own checks
+     - +0.225
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 356,267
+     - release_2.1.rst
+   * - release 2.1, make signoff NUM_CORES=8 SIGNOFF_RECORD=--record in the checkout from an empty build folder, 88 min
+     - frome_tic
+     - 3cbc431 (sign-off configuration split uncommitted, committed unchanged in 000e55e)
+     - GDS, full sign-off (SIGNOFF PASS), own checks
+     - +0.206
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 186,901
+     - release_2.1.rst
+   * - release 2.1, make signoff again on the built stages, 33 min
+     - ftic_phase
+     - e2a0a8f
+     - full sign-off (SIGNOFF PASS), own checks
+     - +0.225
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 356,267
+     - release_2.1.rst
+   * - release 2.1, make signoff again on the built stages, 33 min
+     - frome_tic
+     - e2a0a8f
+     - full sign-off (SIGNOFF PASS), own checks
+     - +0.206
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 186,901
+     - release_2.1.rst
+   * - release 2.1, full sign-off with the kit's extra DRC rules
+     - ftic_phase
+     - 000e55e
+     - full sign-off with extra_rules = true (SIGNOFF PASS)
+     - +0.225
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 356,267
+     - release_2.1.rst
+   * - release 2.1, full sign-off with the kit's extra DRC rules
+     - frome_tic
+     - 000e55e
+     - full sign-off with extra_rules = true (SIGNOFF PASS)
+     - +0.206
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 186,901
+     - release_2.1.rst
+   * - release 2.1 release bars, signoff run --release
+     - ftic_phase
+     - e2a0a8f
+     - full sign-off with the release bars (SIGNOFF PASS)
+     - +0.225
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 356,267
+     - release_2.1.rst
+   * - release 2.1 release bars, signoff run --release
+     - frome_tic
+     - e2a0a8f
+     - full sign-off with the release bars (SIGNOFF PASS)
+     - +0.206
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 186,901
+     - release_2.1.rst
