@@ -13,7 +13,7 @@ TOP_SDC = constraints/frome_tic.func.sdc
 
 STAGE = flow/stage.sh
 OPENROAD = openroad -no_init -exit
-COMMON = flow/common.tcl flow/stage.sh
+COMMON = flow/common.tcl flow/layer_rc.tcl flow/spares.tcl flow/spare_sites.py flow/stage.sh
 
 export FLOW_DIR = $(CURDIR)/flow
 export NUM_CORES

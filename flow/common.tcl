@@ -23,6 +23,7 @@ set_thread_count $::env(NUM_CORES)
 # ::extra_libs(CORNER) before read_libraries.
 proc read_libraries {corners} {
   global kit sram_masters cell_corner sram_corner extra_libs
+  set ::library_corners $corners
   if { [llength $corners] > 1 } {
     define_corners {*}$corners
   }
@@ -64,8 +65,25 @@ proc make_routing_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# Layer RC fitted to this design's extraction, per corner. A session with one
+# corner's libraries has no named corners, and takes that corner's values.
 proc set_wire_parasitics {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $::env(FLOW_DIR)/layer_rc.tcl
+  set corners [expr {[info exists ::library_corners] ? $::library_corners : "slow"}]
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach key [array names layer_rc $corner,*] {
+      lassign $layer_rc($key) resistance capacitance
+      set_layer_rc -layer [lindex [split $key ,] 1] -resistance $resistance -capacitance $capacitance {*}$option
+    }
+    foreach key [array names via_rc $corner,*] {
+      set_layer_rc -via [lindex [split $key ,] 1] -resistance $via_rc($key) {*}$option
+    }
+    foreach kind {signal clock} {
+      lassign $wire_rc($corner,$kind) resistance capacitance
+      set_wire_rc -$kind -resistance $resistance -capacitance $capacitance {*}$option
+    }
+  }
 }
 
 # CONSTRAINTS
@@ -88,6 +106,8 @@ proc read_constraints {sdc} {
 proc free_scan_controls {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
+
+source $::env(FLOW_DIR)/spares.tcl
 
 # CHECKPOINTS
 proc write_stage {name} {

@@ -10,6 +10,7 @@ set design [[ord::get_db_block] getName]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+report_spares $::env(LEVEL_DIR)/reports/spares.txt
 
 # VIEWS
 write_db $out/final.odb

@@ -95,6 +95,22 @@ if { [string trim $rest] != "" } {
 }
 foreach block $blocks {
   set lines [split $block "\n"]
+  # A spare flop's clock pin is tied low, so it has no clock.
+  if { [string match "*unclocked register/latch pins*" [lindex $lines 0]] } {
+    set unclocked {}
+    foreach name [lrange $lines 1 end] {
+      set name [string trim $name]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      if { ![string match spare_* $name] || $driver == ""
+           || ![string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]] } {
+        lappend unclocked $name
+      }
+    }
+    if { $unclocked != {} } {
+      lappend failures "unclocked register pins: [join $unclocked {, }]"
+    }
+    continue
+  }
   if { ![string match "*unconstrained endpoint*" [lindex $lines 0]] } {
     lappend failures $block
     continue

@@ -215,4 +215,5 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+puts "spare flops held: [hold_spare_flops]"
 write_stage cts

@@ -55,6 +55,9 @@ foreach {chain clock} $chain_clocks {
   puts $report "chain $chain ($clock): $length flops"
 }
 close $report
+
+# SPARE CELLS
+puts "spare clusters: [place_spares $spare_mix $spare_radius $spare_clusters]"
 global_connect
 
 # REPAIR
@@ -64,6 +67,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+fix_spares
 check_placement -verbose
 
 # REPORTS

@@ -33,6 +33,17 @@ set closed_layers {}
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# The top's cells lie in bands round the partitions, 4.4 mm long, so the
+# clusters are as many as the reach asks for and hold one of each kind but
+# the flops.
+set spare_mix {
+  flop0 sg13g2_dfrbpq_1 flop1 sg13g2_dfrbpq_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 inv sg13g2_inv_1
+  mux sg13g2_mux2_1 xnor sg13g2_xnor2_1 aoi sg13g2_a21oi_1 buf sg13g2_buf_4
+}
+set spare_radius 183.0             ;# um, leaves 17 of the 200 for the cluster's spread
+set spare_clusters 0
+
 # CLOCK TREE
 # The trunk and the H to the partitions are placed by the flow. The tree
 # builder only serves the top's own registers, with IHP's fanout limit of 8.

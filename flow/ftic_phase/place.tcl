@@ -63,6 +63,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
   puts $report "chain $chain: $length flops"
 }
 close $report
+
+# SPARE CELLS
+puts "spare clusters: [place_spares $spare_mix $spare_radius $spare_clusters]"
 global_connect
 
 # REPAIR
@@ -72,6 +75,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+fix_spares
 check_placement -verbose
 
 # REPORTS

@@ -44,6 +44,17 @@ set place_density 0.60
 set pin_band 10.0                 ;# open rows along an SRAM pin edge in a channel
 set sram_reach 100.0              ;# um from an SRAM pin to the furthest load before it gets a buffer
 
+# SPARE CELLS
+# Two registers, the common gate terms, an inverter pair, a mux, an
+# exclusive-or, an AOI and an OAI, and a buffer to strengthen a driver.
+set spare_mix {
+  flop0 sg13g2_dfrbpq_1 flop1 sg13g2_dfrbpq_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1
+  nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 inv0 sg13g2_inv_2 inv1 sg13g2_inv_2 mux sg13g2_mux2_1
+  xnor sg13g2_xnor2_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 buf sg13g2_buf_4
+}
+set spare_radius 180.0             ;# um, leaves 20 of the 200 for the cluster's spread
+set spare_clusters 30              ;# about 2% of the final standard-cell area
+
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8, clock nets included.
 # sg13g2_slgcp_1 drove 8 registers with up to 220 ps of slew at the typical
