@@ -696,3 +696,258 @@ module ftic_tb;
     end
 
 endmodule
+
+// Partition alone, for sequences at its own ports that the top never issues.
+module ftic_phase_tb;
+
+    localparam logic [1:0] SLOT       = 2'd1;
+    localparam logic [1:0] OTHER_SLOT = 2'd2;
+    localparam int         LIMIT_NS   = 20000;
+
+    localparam logic [2:0] KBANK_READ  = 3'd0;
+    localparam logic [2:0] KBANK_WRITE = 3'd1;
+    localparam logic [2:0] ACTIVE_READ = 3'd3;
+    localparam logic [2:0] SHADOW_LOAD = 3'd5;
+    localparam logic [2:0] KBANK_ADD   = 3'd6;
+
+    logic        clk;
+    logic        rst_n;
+    logic [13:0] adc_data;
+    logic [9:0]  smp_e_out;
+    logic [9:0]  wrap_w_out;
+    logic [63:0] out_e_out;
+    logic        upd_valid;
+    logic [1:0]  upd_slot;
+    logic [2:0]  upd_op;
+    logic        upd_half;
+    logic [1:0]  upd_wmask;
+    logic [7:0]  upd_addr;
+    logic [63:0] upd_data;
+    logic        upd_w_out_valid;
+    logic [1:0]  upd_w_out_slot;
+    logic [2:0]  upd_w_out_op;
+    logic        upd_w_out_half;
+    logic [1:0]  upd_w_out_wmask;
+    logic [7:0]  upd_w_out_addr;
+    logic [63:0] upd_w_out_data;
+    logic        rsp_valid;
+    logic [63:0] rsp_data;
+    logic        kernel_swap;
+    logic [3:0]  mbist_fail;
+    logic [3:0]  scan_out;
+
+    ftic_phase dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .slot            (SLOT),
+        .adc_data        (adc_data),
+        .smp_w_in        (10'd0),
+        .smp_e_out       (smp_e_out),
+        .wrap_e_in       (10'd0),
+        .wrap_w_out      (wrap_w_out),
+        .out_w_in        (64'd0),
+        .out_e_out       (out_e_out),
+        .upd_e_in_valid  (upd_valid),
+        .upd_e_in_slot   (upd_slot),
+        .upd_e_in_op     (upd_op),
+        .upd_e_in_half   (upd_half),
+        .upd_e_in_wmask  (upd_wmask),
+        .upd_e_in_addr   (upd_addr),
+        .upd_e_in_data   (upd_data),
+        .upd_w_out_valid (upd_w_out_valid),
+        .upd_w_out_slot  (upd_w_out_slot),
+        .upd_w_out_op    (upd_w_out_op),
+        .upd_w_out_half  (upd_w_out_half),
+        .upd_w_out_wmask (upd_w_out_wmask),
+        .upd_w_out_addr  (upd_w_out_addr),
+        .upd_w_out_data  (upd_w_out_data),
+        .rsp_w_in_valid  (1'b0),
+        .rsp_w_in_data   (64'd0),
+        .rsp_e_out_valid (rsp_valid),
+        .rsp_e_out_data  (rsp_data),
+        .kernel_swap     (kernel_swap),
+        .bypass          (1'b0),
+        .mbist_hold      (1'b0),
+        .mbist_en        (1'b0),
+        .mbist_req       (1'b0),
+        .mbist_we        (1'b0),
+        .mbist_port_b    (1'b0),
+        .mbist_addr      (8'd0),
+        .mbist_data      (1'b0),
+        .mbist_check     (1'b0),
+        .mbist_clear     (1'b0),
+        .mbist_fail      (mbist_fail),
+        .test_mode       (1'b0),
+        .scan_en         (1'b0),
+        .scan_in         (4'd0),
+        .scan_out        (scan_out)
+    );
+
+    string test_name;
+    real   period_ns;
+    int    errors;
+    bit    clock_held;
+
+    task automatic fail(input string message);
+        errors++;
+        $display("BENCH FAIL: %0.1f ns: %s", $realtime, message);
+    endtask
+
+    // CLOCK AND RESET
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "";
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 7.5;
+        errors = 0;
+        clock_held = 0;
+        clk = 0;
+        rst_n = 1;
+        adc_data = 0;
+        kernel_swap = 0;
+        upd_valid = 0;
+        upd_slot = 0;
+        upd_op = 0;
+        upd_half = 0;
+        upd_wmask = 0;
+        upd_addr = 0;
+        upd_data = 0;
+        #1;
+        rst_n = 0;
+    end
+
+    initial begin
+        #(period_ns / 2.0);
+        forever begin
+            clk = 1;
+            #(period_ns / 2.0);
+            wait (!clock_held);
+            clk = 0;
+            #(period_ns / 2.0);
+        end
+    end
+
+    // WATCHDOG
+    initial begin
+        #(LIMIT_NS);
+        fail("watchdog: the run did not finish in time");
+        $finish;
+    end
+
+    // BUS
+    // Fields are driven at the falling edge, so each command sits in the
+    // partition's bus register for the cycle after the next rising edge.
+    task automatic idle(input int cycles);
+        repeat (cycles) begin
+            @(negedge clk);
+            upd_valid = 0;
+            upd_slot = 0;
+            upd_op = 0;
+            upd_half = 0;
+            upd_wmask = 0;
+            upd_addr = 0;
+            upd_data = 0;
+            kernel_swap = 0;
+        end
+    endtask
+
+    task automatic command(input logic [1:0] slot, input logic [2:0] op, input logic half,
+                           input logic [7:0] address, input logic [63:0] data);
+        @(negedge clk);
+        upd_valid = 1;
+        upd_slot = slot;
+        upd_op = op;
+        upd_half = half;
+        upd_wmask = op == KBANK_WRITE ? 2'b11 : 2'b00;
+        upd_addr = address;
+        upd_data = data;
+    endtask
+
+    task automatic expect_response(input string what, input logic [63:0] value);
+        int waited;
+        waited = 0;
+        while (!rsp_valid && waited < 20) begin
+            @(posedge clk);
+            #0.1;
+            waited++;
+        end
+        if (!rsp_valid)
+            fail($sformatf("no response to the %s", what));
+        else if (rsp_data !== value)
+            fail($sformatf("%s gave %h, expected %h", what, rsp_data, value));
+    endtask
+
+    // The clock stays high between two edges while rst_n is pulsed.
+    task automatic pulse_reset();
+        @(posedge clk);
+        clock_held = 1;
+        #(period_ns / 4.0);
+        rst_n = 0;
+        #(period_ns);
+        rst_n = 1;
+        #(period_ns / 4.0);
+        clock_held = 0;
+    endtask
+
+    // TESTS
+    localparam logic [63:0] OWN_WORD   = 64'h0000_1357_2468_0ace;
+    localparam logic [63:0] OTHER_WORD = 64'h0000_7bdf_5a5a_3c3c;
+    localparam logic [63:0] HIGH_WORD  = 64'h0000_0000_0f0f_7007;
+    localparam logic [7:0]  SET        = 8'h21;
+
+    // A write to another slot sits in the bus register in the cycle in which
+    // this slot's KBANK_ADD of half 1 writes back, and must not reach half 0.
+    task automatic add_meet();
+        command(SLOT, KBANK_WRITE, 0, SET, OWN_WORD);
+        idle(2);
+        command(SLOT, KBANK_ADD, 1, 8'h40, 64'h0000_0000_0001_0001);
+        idle(1);
+        command(OTHER_SLOT, KBANK_WRITE, 0, SET, OTHER_WORD);
+        idle(3);
+        command(SLOT, KBANK_READ, 0, SET, 0);
+        idle(1);
+        expect_response("read of half 0", OWN_WORD);
+    endtask
+
+    // A reset pulse right after the edge on which a SHADOW_LOAD acted
+    // cancels the load, so a swap after it takes the cleared shadow.
+    task automatic load_reset();
+        command(SLOT, KBANK_WRITE, 0, SET, OWN_WORD);
+        command(SLOT, KBANK_WRITE, 1, SET, HIGH_WORD);
+        command(SLOT, SHADOW_LOAD, 0, SET, 0);
+        idle(4);
+        command(SLOT, SHADOW_LOAD, 0, SET, 0);
+        @(posedge clk);
+        idle(1);
+        pulse_reset();
+        idle(4);
+        @(negedge clk);
+        kernel_swap = 1;
+        idle(3);
+        command(SLOT, ACTIVE_READ, 0, 0, 0);
+        idle(1);
+        expect_response("active read of half 0", 64'd0);
+    endtask
+
+    initial begin
+        #2;
+        repeat (4)
+            @(posedge clk);
+        @(negedge clk);
+        rst_n = 1;
+        idle(4);
+        case (test_name)
+            "add_meet": add_meet();
+            "load_reset": load_reset();
+            default: fail($sformatf("no partition test %s", test_name));
+        endcase
+        idle(4);
+        $display("partition test %s: %0d errors", test_name, errors);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
