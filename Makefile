@@ -5,6 +5,7 @@ SYNTH_PARAMS ?=
 include flow/rtl_files.mk
 include checks.mk
 include handoff.mk
+include metal_eco.mk
 
 PHASE_DIR = build/ftic_phase
 TOP_DIR = build/frome_tic
