@@ -23,7 +23,7 @@ export STAGE_PARAMS = $(SYNTH_PARAMS) $(ABC_DELAY_PS)
 .PHONY: synth-phase floorplan-phase scan-phase pdn-phase place-phase cts-phase grt-phase route-phase \
 	route-spef-phase eco-phase final-phase gds-phase timing-phase abstract-phase phase synth-top floorplan-top pdn-top place-top \
 	cts-top grt-top route-top route-spef-top eco-top final-top gds-top timing-top top check-timing-bad \
-	check-floorplan check-floorplan-bad image-phase image-top ci ci-function ci-flow ci-early signoff signoff-extra-rules clean-phase clean-top
+	check-floorplan check-floorplan-bad image-phase image-top image-spares ci ci-function ci-flow ci-early signoff signoff-extra-rules clean-phase clean-top
 
 # PARTITION
 synth-phase:
@@ -290,6 +290,12 @@ image-phase:
 	klayout -zz -rd def_file=$(PHASE_DIR)/final.def -rd png_file=runs/ftic_phase_congestion.png -rd width=900 \
 		-rd extra_lefs= -rd heat=$(PHASE_DIR)/reports/congestion.csv -r flow/layout_image.py
 
+image-spares:
+	klayout -zz -rd def_file=$(PHASE_DIR)/final.def -rd png_file=runs/ftic_phase_spares.png -rd width=900 \
+		-rd extra_lefs= -rd heat=none -rd spares=1 -r flow/layout_image.py
+	klayout -zz -rd def_file=$(TOP_DIR)/final.def -rd png_file=runs/frome_tic_spares.png -rd width=1600 \
+		-rd extra_lefs=$(PHASE_DIR)/ftic_phase.lef -rd heat=none -rd spares=1 -r flow/layout_image.py
+
 image-top:
 	klayout -zz -rd def_file=$(TOP_DIR)/place.def -rd png_file=runs/frome_tic_placed.png -rd width=1600 \
 		-rd extra_lefs=$(PHASE_DIR)/ftic_phase.lef -rd heat=none -r flow/layout_image.py
@@ -299,7 +305,7 @@ image-top:
 # CI
 SIGNOFF = signoff run -j 6
 
-ci: ci-function ci-flow ci-early check-reset-x check-reset-x-bad
+ci: ci-function ci-flow ci-early check-reset-x check-reset-x-bad check-survivors
 
 ci-function:
 	python3 model/ftic_model.py --selftest
@@ -326,7 +332,7 @@ signoff: phase top
 	$(SIGNOFF_FULL) signoff/frome_tic.toml || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) -k --no-print-directory -f checks.mk check-scan-shift check-reset-x \
-		check-antenna-strict check-antenna-strict-bad || status=1; \
+		check-antenna-strict check-antenna-strict-bad check-spares check-spares-bad || status=1; \
 	$(MAKE) -k --no-print-directory -f checks.mk flat-timing clock-tree-report flat-timing-bad \
 		CHECK_PHASE_SPEF='build/ftic_phase/final_{corner}.spef' \
 		CHECK_TOP_SPEF='build/frome_tic/final_{corner}.spef' || status=1; \

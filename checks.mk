@@ -12,7 +12,8 @@ CHECK_PHASE_SPEF ?=
 CHECK_TOP_SPEF ?=
 FLAT_SPEF = $(if $(CHECK_PHASE_SPEF),--phase-spef '$(CHECK_PHASE_SPEF)') $(if $(CHECK_TOP_SPEF),--top-spef '$(CHECK_TOP_SPEF)')
 
-.PHONY: check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad flat-timing clock-tree-report
+.PHONY: check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad flat-timing clock-tree-report \
+	check-spares check-spares-bad check-survivors
 
 # SCAN SHIFT
 check-scan-shift:
@@ -33,6 +34,37 @@ check-scan-shift-bad:
 	grep -qx "FAIL: chains $$chain broken" $(CHECKS_DIR)/scan_ftic_phase_bad/report.txt \
 		|| { echo "the check did not fail on chain $$chain alone"; exit 1; }; \
 	echo "scan shift check failed on chain $$chain as expected"
+
+# SPARE CELLS
+SPARE_REPORT = openroad -no_init -python -exit scripts/spare_report/spare_report.py
+
+check-spares:
+	@status=0; \
+	for run in ftic_phase=$(CHECK_PHASE_DB) frome_tic=$(CHECK_TOP_DB); do \
+		level=$${run%%=*}; out=$(CHECKS_DIR)/spares_$$level; mkdir -p $$out; \
+		$(SPARE_REPORT) --level $$level --db $${run#*=} --out $$out > $$out/log.txt 2>&1 || status=1; \
+		cat $$out/report.txt 2>/dev/null || { echo "FAIL: no spare report of $$level (see $$out/log.txt)"; status=1; }; \
+	done; \
+	exit $$status
+
+# A copy of the partition loses one spare cluster. The check must fail on the
+# missing cluster, and on nothing but that and the reach of the spares.
+check-spares-bad:
+	@out=$(CHECKS_DIR)/spares_bad; mkdir -p $$out; \
+	cluster=$$(cat tests/cases/own_checks/spares/cluster); \
+	openroad -no_init -python -exit tests/cases/own_checks/spares/make_bad.py $(CHECK_PHASE_DB) $$cluster \
+		$$out/ftic_phase.odb > $$out/make_bad.log 2>&1 \
+		|| { echo "no copy without spare cluster $$cluster (see $$out/make_bad.log)"; exit 1; }; \
+	$(SPARE_REPORT) --level ftic_phase --db $$out/ftic_phase.odb --out $$out > $$out/log.txt 2>&1 \
+		&& { echo "a partition without spare cluster $$cluster passed the spare check"; exit 1; }; \
+	grep -q "^SPARE CHECK FAILED" $$out/report.txt 2>/dev/null \
+		|| { echo "the spare check did not finish (see $$out/log.txt)"; exit 1; }; \
+	grep -q "^FAIL clusters: $$cluster missing," $$out/report.txt \
+		|| { echo "the spare check did not report cluster $$cluster missing"; exit 1; }; \
+	grep "^FAIL" $$out/report.txt | grep -v "^FAIL clusters: \|^FAIL distance/" \
+		&& { echo "the spare check failed on more than the missing cluster"; exit 1; }; \
+	grep "^FAIL" $$out/report.txt; \
+	echo "spare check failed on the missing cluster $$cluster as expected"
 
 # FOUR-STATE RESET
 check-reset-x:
@@ -113,3 +145,15 @@ check-antenna-strict-bad:
 		| diff - tests/cases/own_checks/antenna_strict/expected \
 		|| { echo "the strict antenna check did not fail on exactly the six unprotected inputs"; exit 1; }; \
 	echo "strict antenna check failed on the six unprotected inputs as expected"
+
+# SURVIVING MUTANTS
+# Directed runs of the survivors that no test at the ports can see, and the
+# proof for mutant 28, each with its bad input.
+check-survivors:
+	@python3 tests/survivors/directed.py -j 4 --work $(CHECKS_DIR)/survivors
+	@mkdir -p $(CHECKS_DIR); python3 tests/survivors/directed.py bad -j 4 --work $(CHECKS_DIR)/survivors_bad \
+		> $(CHECKS_DIR)/survivors_bad.txt 2>&1 && { echo "directed runs passed a mutant that changes the outputs"; exit 1; }; \
+	grep -q "^FAIL bad" $(CHECKS_DIR)/survivors_bad.txt && grep -q "outputs differ" $(CHECKS_DIR)/survivors_bad.txt \
+		|| { echo "directed runs did not fail on the outputs of the bad mutant"; exit 1; }; \
+	echo "directed runs failed on the bad mutant's outputs as expected"
+	@$(MAKE) --no-print-directory -C tests/proofs all PROOF_WORK=$(CURDIR)/$(CHECKS_DIR)/proofs

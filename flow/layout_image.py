@@ -139,6 +139,39 @@ elif heat == "wires":
             top.shapes(heat_layers[min(level, len(shades)) - 1]).insert(box)
     legend = "wire cover by tile, in quarters of the densest (%.0f%% of one layer)" % (highest * 100)
 
+# SPARE CELLS
+# Spare cells are filled in red over their own outlines. Each cluster gets a
+# red frame and its number, the frame grown to at least 16 pixels so that
+# every cluster shows at full-die scale.
+spare_color = 0xd01010
+if globals().get("spares", "0") not in ("", "0"):
+    pixel = die.width() / int(width)
+    cell_layer = layout.layer(pya.LayerInfo(1003, 0, "spare"))
+    frame_layer = layout.layer(pya.LayerInfo(1004, 0, "spare_frame"))
+    number_layer = layout.layer(pya.LayerInfo(1005, 0, "spare_number"))
+    clusters = {}
+    for instance in top.each_inst():
+        match = re.match(r"spare_(\d+)_", str(instance.property(1) or ""))
+        if match:
+            top.shapes(cell_layer).insert(instance.bbox())
+            clusters[match.group(1)] = clusters.get(match.group(1), pya.Box()) + instance.bbox()
+    if not clusters:
+        raise SystemExit("no spare cells in " + def_file)
+    for number, box in sorted(clusters.items()):
+        grow_x = max(0, int(16 * pixel - box.width()) // 2)
+        grow_y = max(0, int(16 * pixel - box.height()) // 2)
+        frame = box.enlarged(grow_x, grow_y)
+        top.shapes(frame_layer).insert(pya.Path([frame.p1, pya.Point(frame.left, frame.top), frame.p2,
+                                                 pya.Point(frame.right, frame.bottom), frame.p1], int(2 * pixel)))
+        label_y = frame.top + int(9 * pixel)
+        if label_y + 6 * pixel > die.top:
+            label_y = frame.bottom - int(9 * pixel)
+        label = pya.Text(number, pya.Trans(pya.Point(frame.center().x, label_y)), 12 * pixel, 0)
+        label.halign = pya.HAlign.HAlignCenter
+        label.valign = pya.VAlign.VAlignCenter
+        top.shapes(number_layer).insert(label)
+    legend += "; %d spare clusters in red, each framed with its number" % len(clusters)
+
 # STYLE
 # Cells are filled in light grey, and macro frames and labels come last.
 # Wire cover is half-toned, so that the cells show through it.
@@ -147,6 +180,8 @@ tone = 2 if heat == "wires" else 0
 styles = [("%d/%d@1" % (outline.layer, outline.datatype), 0xd0d0d0, 0xb8b8b8, 0, 0)]
 styles += [("%d/0@1" % (1010 + level), color, color, tone, 0) for level, color in enumerate(shades)]
 styles += [("%d/0@1" % (1010 + len(shades)), overflow_color, overflow_color, 0, 0)]
+styles += [("1003/0@1", spare_color, spare_color, 0, 0), ("1004/0@1", spare_color, spare_color, 0, 1),
+           ("1005/0@1", spare_color, spare_color, 1, 0)]
 styles += [("1001/0@1", 0x202020, 0x202020, 0, 1), ("1002/0@1", 0x202020, 0x202020, 1, 0)]
 for source, fill, frame, dither, line in styles:
     node = pya.LayerPropertiesNode()

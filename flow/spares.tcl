@@ -68,11 +68,11 @@ proc place_spares {mix radius count} {
   set rows {}
   foreach row [$block getRows] {
     lassign [$row getOrigin] x y
-    dict set rows $y [list $row [$row getOrient] [[$row getBBox] xMin] [[$row getBBox] xMax]]
+    dict lappend rows $y [list $row [$row getOrient] [[$row getBBox] xMin] [[$row getBBox] xMax]]
   }
   set row_ys [lsort -integer [dict keys $rows]]
   set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
-  set site_width [[[lindex [dict get $rows [lindex $row_ys 0]] 0] getSite] getWidth]
+  set site_width [[[lindex [dict get $rows [lindex $row_ys 0]] 0 0] getSite] getWidth]
 
   # CLUSTERS
   set tie_master [$db findMaster sg13g2_tielo]
@@ -117,12 +117,37 @@ proc place_spares {mix radius count} {
       lset placed $row [concat [lindex $placed $row] [list $inst]]
       lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
     }
-    set base [lindex $row_ys 0]
-    set y [expr {$base + int(([dbu $site_y] - $base) / $row_height) * $row_height}]
-    set y [expr {min($y, [lindex $row_ys end-1])}]
+
+    # Rows are split by macros and their halos. The pair of rows nearest the
+    # site, counting the step to each row's nearest segment, takes the cluster.
+    set target_x [dbu $site_x]
+    set target_y [dbu $site_y]
+    set best {}
+    foreach row_y $row_ys {
+      set upper [expr {$row_y + $row_height}]
+      if { abs($row_y - $target_y) > [dbu 60.0] || ![dict exists $rows $upper] } {
+        continue
+      }
+      set choice [list [expr {abs($row_y - $target_y)}]]
+      foreach level [list $row_y $upper] {
+        set segments [lmap segment [dict get $rows $level] {
+          lassign $segment dbrow orient left right
+          list [expr {$target_x < $left ? $left - $target_x : ($target_x > $right ? $target_x - $right : 0)}] \
+            $level {*}$segment
+        }]
+        set nearest [lindex [lsort -integer -index 0 $segments] 0]
+        lset choice 0 [expr {[lindex $choice 0] + [lindex $nearest 0]}]
+        lappend choice [lrange $nearest 1 end]
+      }
+      if { $best == {} || [lindex $choice 0] < [lindex $best 0] } {
+        set best $choice
+      }
+    }
+    if { $best == {} } {
+      error "no pair of rows within 60 um of spare site $site"
+    }
     foreach row {0 1} {
-      set row_y [expr {$y + $row * $row_height}]
-      lassign [dict get $rows $row_y] dbrow orient row_left row_right
+      lassign [lindex $best [expr {$row + 1}]] row_y dbrow orient row_left row_right
       set x [expr {[dbu $site_x] - [lindex $widths $row] / 2}]
       set x [expr {max($row_left, min($x, $row_right - [lindex $widths $row]))}]
       set x [expr {$row_left + (($x - $row_left) / $site_width) * $site_width}]

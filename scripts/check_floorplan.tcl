@@ -55,12 +55,20 @@ set macros [lmap entry [lsort -integer -index 1 $macros] {lindex $entry 0}]
 
 # UTILIZATION
 # U = A_cells / (A_core - sum of A(macro grown by its halo, clipped to the core)),
-# where A_cells counts every instance that is not a block.
+# where A_cells counts every instance that is not a block. The limits apply to
+# U with the spare cells, and U without them is given beside it.
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isBlock] } {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if { [string match spare_* [$inst getName]] } {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
   }
 }
 set keepout_area 0.0
@@ -76,12 +84,15 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set free_area [expr {$core_area - $keepout_area}]
 if { $free_area > 0 } {
   set utilization [expr {100.0 * $cell_area / $free_area}]
+  set bare_utilization [expr {100.0 * ($cell_area - $spare_area) / $free_area}]
 } else {
   set utilization 100.0
+  set bare_utilization 100.0
 }
 result utilization [expr {$utilization >= 50.0 && $utilization <= 54.0}] \
-  [format "%.1f%% (cells %.0f um2, core %.0f um2, macros with halos %.0f um2), limits 50 to 54%%" \
-    $utilization $cell_area $core_area $keepout_area]
+  [format "%.1f%% with the spares (judged, limits 50 to 54%%), %.1f%% without the %d spare cells\
+ (cells %.0f um2 of which spares %.0f um2, core %.0f um2, macros with halos %.0f um2)" \
+    $utilization $bare_utilization $spare_count $cell_area $spare_area $core_area $keepout_area]
 
 # MACROS
 set expected {}

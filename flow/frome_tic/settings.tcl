@@ -41,7 +41,7 @@ set spare_mix {
   flop0 sg13g2_dfrbpq_1 flop1 sg13g2_dfrbpq_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 inv sg13g2_inv_1
   mux sg13g2_mux2_1 xnor sg13g2_xnor2_1 aoi sg13g2_a21oi_1 buf sg13g2_buf_4
 }
-set spare_radius 183.0             ;# um, leaves 17 of the 200 for the cluster's spread
+set spare_radius 168.0             ;# um, as few clusters as at 176
 set spare_clusters 0
 
 # CLOCK TREE

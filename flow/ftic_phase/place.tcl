@@ -63,9 +63,6 @@ for {set chain 0} {$chain < 4} {incr chain} {
   puts $report "chain $chain: $length flops"
 }
 close $report
-
-# SPARE CELLS
-puts "spare clusters: [place_spares $spare_mix $spare_radius $spare_clusters]"
 global_connect
 
 # REPAIR
@@ -73,6 +70,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
+
+# SPARE CELLS
+# After the repairs, so that the port and repair buffers are covered too.
+puts "spare clusters: [place_spares $spare_mix $spare_radius $spare_clusters]"
 detailed_placement
 optimize_mirroring
 fix_spares

@@ -52,7 +52,7 @@ set spare_mix {
   nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 inv0 sg13g2_inv_2 inv1 sg13g2_inv_2 mux sg13g2_mux2_1
   xnor sg13g2_xnor2_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 buf sg13g2_buf_4
 }
-set spare_radius 180.0             ;# um, leaves 20 of the 200 for the cluster's spread
+set spare_radius 160.0             ;# um, leaves 40 of the 200 for the bins, the cluster's spread and later cells
 set spare_clusters 30              ;# about 2% of the final standard-cell area
 
 # CLOCK TREE

@@ -300,8 +300,8 @@ def build(args, out, work, logs, pool):
                    if path.suffix in (".odb", ".spef")}
 
     # SESSIONS
-    # Constraints of each level, mode and corner, and the top's timing views
-    # and abstract.
+    # Constraints of each level, mode and corner, the top's timing views and
+    # abstract, and the spare cell lists.
     jobs = []
     for level in (PHASE, TOP):
         for mode in MODES:
@@ -323,6 +323,11 @@ def build(args, out, work, logs, pool):
            "HANDOFF_PHASE_LEF": str(out / PHASE / f"{PHASE}.lef")}
     jobs.append((f"abstract {TOP}", ["openroad", "-no_init", "-exit", str(HERE / "top_abstract.tcl")],
                  logs / f"abstract_{TOP}.log", env, None))
+    for level in (PHASE, TOP):
+        jobs.append((f"spare list {level}", ["openroad", "-no_init", "-python", "-exit", str(HERE / "spare_list.py"),
+                                             "--db", str(source[level] / "final.odb"),
+                                             "--out", str(out / level / f"spares_{level}.csv")],
+                     logs / f"spares_{level}.log", None, None))
     results = list(pool.map(lambda job: run(*job), jobs))
     stop_on_failure(results)
 
