@@ -56,7 +56,8 @@ set macros [lmap entry [lsort -integer -index 1 $macros] {lindex $entry 0}]
 # UTILIZATION
 # U = A_cells / (A_core - sum of A(macro grown by its halo, clipped to the core)),
 # where A_cells counts every instance that is not a block. The limits apply to
-# U with the spare cells, and U without them is given beside it.
+# the design's own cells, so U is judged without the spare cells, which the
+# locked outline takes on top, and U with them is given beside it.
 set cell_area 0.0
 set spare_area 0.0
 set spare_count 0
@@ -89,10 +90,10 @@ if { $free_area > 0 } {
   set utilization 100.0
   set bare_utilization 100.0
 }
-result utilization [expr {$utilization >= 50.0 && $utilization <= 54.0}] \
-  [format "%.1f%% with the spares (judged, limits 50 to 54%%), %.1f%% without the %d spare cells\
+result utilization [expr {$bare_utilization >= 50.0 && $bare_utilization <= 54.0}] \
+  [format "%.1f%% without the %d spare cells (judged, limits 50 to 54%%), %.1f%% with them\
  (cells %.0f um2 of which spares %.0f um2, core %.0f um2, macros with halos %.0f um2)" \
-    $utilization $bare_utilization $spare_count $cell_area $spare_area $core_area $keepout_area]
+    $bare_utilization $spare_count $utilization $cell_area $spare_area $core_area $keepout_area]
 
 # MACROS
 set expected {}
