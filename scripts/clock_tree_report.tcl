@@ -17,12 +17,27 @@ foreach clock [all_clocks] {
   }
 }
 
+# A spare register's clock pin is tied low, so no clock reaches it.
+proc tied_spare {pin} {
+  set name [get_full_name $pin]
+  if { ![regexp {(^|/)spare_\d+_[^/]*/CLK$} $name] } {
+    return 0
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  return [expr {$driver != "" && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]}]
+}
+
 set arrivals {}
 set unclocked {}
+set tied {}
 foreach pin $sinks {
   set found [clock_arrivals $pin]
   if { $found == {} } {
-    lappend unclocked [get_full_name $pin]
+    if { [tied_spare $pin] } {
+      lappend tied [get_full_name $pin]
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
   }
   dict for {clock entry} $found {
     dict lappend arrivals $clock [list [lindex $entry 0] [get_full_name $pin]]
@@ -36,6 +51,9 @@ puts $channel $annotation
 if { $ideal != {} } {
   puts $channel "clocks are ideal: [join $ideal {, }] (no clock tree built), so insertion and skew can't be measured"
   lappend clock_failures "ideal clocks"
+}
+if { $tied != {} } {
+  puts $channel "[llength $tied] spare registers with their clock pin tied low, not timed"
 }
 if { $unclocked != {} } {
   puts $channel "[llength $unclocked] sinks reached by no clock, first [lindex $unclocked 0]"
