@@ -518,9 +518,56 @@ Neither level carries fill. The last stage of the flow (flow/final.tcl) fills th
 
 The repository defines no fill keep-out at either level, neither a blockage for fill nor an exclusion layer nor a rule in the constraints. The chip should therefore fill the block's outline as it fills the rest of the die, with the kit's fill rules, which keep fill at their spacing from drawn shapes. It should fill the merged GDS and not the abstract, which blocks Metal1 to TopMetal2 over the whole outline (see "Routing over the block") and so hides every gap. Over the 16 SRAM macros the chip should leave Activ, GatPoly and Metal1 to Metal4 unfilled, since the macros' own layout lies there. Nothing in their LEF stops fill on Metal5 and the two top metals, between the partition's wires and straps. Whether the kit's SRAM GDS carries shapes of its own that exclude fill was not checked.
 
-No timing figure includes fill. flow/extract.tcl extracts each level's final database, which holds the filler cells but no fill, and sign-off extracts afresh from the same database (``files.odb`` in signoff/ftic_phase.toml and signoff/frome_tic.common.toml). The flow's SPEF, which the hand-off copies and the flat timing reads, and every sign-off figure therefore leave out the coupling capacitance of fill. Its effect was not measured. After its fill, the chip must extract the block with the fill inside and around it and time it again. The margin available is the slack at sign-off in closing11 (4a6698e): setup +0.225 ns and hold +0.071 ns in the partition, setup +0.206 ns and hold +0.069 ns at the top, and setup +0.082 ns and hold +0.047 ns in the flat timing across both levels, the smallest of the three.
+No timing figure includes fill. flow/extract.tcl extracts each level's final database, which holds the filler cells but no fill, and sign-off extracts afresh from the same database (``files.odb`` in signoff/ftic_phase.toml and signoff/frome_tic.common.toml). The flow's SPEF, which the hand-off copies and the flat timing reads, and every sign-off figure therefore leave out the coupling capacitance of fill. Its effect was not measured. After its fill, the chip must extract the block with the fill inside and around it and time it again. The margin available is the slack at sign-off of release 2.2 (45eecb9): setup +0.185 ns and hold +0.046 ns in the partition, setup +0.366 ns and hold +0.075 ns at the top, and setup +0.179 ns and hold +0.050 ns in the flat timing across both levels.
 
-The block has no spare cells. No script under flow/ or scripts/, and no target of the Makefile, places spare cells or gates, and ``filler_placement`` in flow/final.tcl is the last placement. A metal-only change can therefore only rewire the logic that is there, and the buffers and delay cells that the flow already placed, each taken out of the path it serves. Any change that needs a new gate needs new base layers. The fillers cannot stand in: the kit's 84 standard cells include no gate-array or metal-programmable cell, its filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) have no transistor, and its decap cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``), which the block does not use, are capacitors between the supplies.
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for metal-only changes. A cluster holds two registers of the kind that synthesis maps the design's registers to (``sg13g2_dfrbpq_1``, with reset), the common gate terms, an inversion, a mux, an exclusive-or, an AND-OR-invert, and a buffer that can strengthen a weak driver. These cover the usual metal fixes, which add a gate term, invert a signal, select between two sources, retime a signal by a register, or rebuffer a long net. The partition's clusters hold a second NAND, NOR and inverter, and an OAI, since its logic is denser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells in a cluster
+     - Tie cells in a cluster
+   * - ``ftic_phase``
+     - 30
+     - ``sg13g2_dfrbpq_1`` x2, ``sg13g2_nand2_1`` x2, ``sg13g2_nor2_1`` x2, ``sg13g2_inv_2`` x2, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4``
+     - ``sg13g2_tielo`` x4
+   * - ``frome_tic``
+     - 30
+     - ``sg13g2_dfrbpq_1`` x2, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_4``
+     - ``sg13g2_tielo`` x3
+
+Every spare is named ``spare_NN_ROLE`` (cluster ``NN``, role such as ``flop0``, ``nand1`` or ``buf``), and its tie cells ``spare_NN_tieK`` drive the nets ``spare_NN_lowK``, at most eight inputs each. Every input is tied low through the cluster's own tie cells, and every output is left open. A spare register therefore sits in reset with its clock held low, on no clock tree and in no scan chain, and the reset simulation and the scan checks never see it.
+
+The placement stage (flow/spares.tcl, called from flow/LEVEL/place.tcl after the placement repairs) chooses the sites with flow/spare_sites.py. It covers every placed cell that has a signal output within 160 um (partition) or 168 um (top) of a site, and the partition then adds sites where the cells are furthest from one until it has 30, about 2% of its area. The margin to 200 um allows for the binning, the spread of a cluster over two rows and the cells that later stages add. The spares are fixed after legalisation and marked dont_touch, the registers only once the clock tree is built, since the tree builder stops on a dont_touch register. No later stage moves, resizes or removes them, and flow/final.tcl counts them apart from the logic in ``reports/spares.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares (clusters)
+     - Share of the standard-cell area
+     - Largest distance from a cell to a spare of each kind
+   * - ``ftic_phase``
+     - 510 (30), 390 without the tie cells
+     - 1.92% (7,076 of 369,069 um2)
+     - 171.0 to 180.0 um, the registers 175.0 um
+   * - ``frome_tic``
+     - 372 (31), 279 without the tie cells
+     - 3.28% (6,075 of 185,279 um2)
+     - 201 to 804 um at 36 clock-tree buffers; every other cell within 200 um
+
+These figures come from the own spare check (``make -f checks.mk check-spares``) on the release 2.2 databases (runs/release_2.2.rst). The top misses both of the check's bars. Its cells lie in bands round the four partitions on a 4.4 mm strip, so covering them takes more clusters per unit of area than the partition does, and the clock tree for the register port, which the next stage builds up the channel between partitions 2 and 3, lies beyond the clusters placed with the logic. Clusters added after the tree would have brought the share to 4.96% (a scratch run of the top's clock-tree stage). A metal change at one of those buffers would use the nearest cluster in the south band, with a longer wire.
+
+The hand-off carries the list of spares of each level, with master, cluster, location and orientation (``spares_LEVEL.csv``, written by scripts/handoff/spare_list.py), and doc/spares_ftic_phase.csv and doc/spares_frome_tic.csv hold the same lists for the release. runs/ftic_phase_spares.png and runs/frome_tic_spares.png show the clusters.
+
+A metal-only change reconnects spares near the logic that it changes. The flow's variant (``make metal-eco-phase``, flow/metal_eco.tcl with a change file such as flow/ftic_phase/metal_eco_change.tcl) works on the partition's final database. It takes the used spares' inputs off their tie nets and joins them to the logic, destroys the wires of the touched nets only, routes them incrementally, and then runs the flow's own final, extraction and GDS stages in build/metal_eco/ftic_phase. It fails if a cell has moved or a base layer has changed. A chip-level change follows the same steps on the chip's database. runs/metal_eco_rehearsal.rst records a rehearsal on the release 2.2 partition.
+
+The fillers cannot stand in for spares. The kit has no gate-array or metal-programmable cell, its filler cells have no transistor, and its decap cells are capacitors between the supplies.
 
 The kit's density rules were not run on either level. Neither signoff/ftic_phase.toml nor signoff/frome_tic.toml sets ``[decks] density``, the sign-off option that checks "the kit's density rules, after fill" (``signoff help decks``), and the release-bar runs on closing11 noted that density was not checked (runs/release_2.0.rst). On a block without fill the rules would judge layers that the chip's fill has still to complete, so density is only meaningful on the chip's GDS after its fill, and it stays a check of the chip.
 

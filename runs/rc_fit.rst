@@ -272,6 +272,53 @@ The gap was split on the path that was worst at global route. Each figure is ext
 - Pin access at the partition. On reading back ``grt.odb``, ``estimate_parasitics -global_routing`` reports EST-0026 (missing route to pin) until its message limit of 1,000, so at least 1,000 pins are left out of their nets' estimates. The first 1,000 messages name 938 nets, 35 of them on the 100 paths. The top reports none. On the path nets, 64 estimates read under half the extracted capacitance with the platform's RC, and 52 with the new values.
 - Vias. Routed nets carry 2.17 vias per pin at the partition and 2.06 at the top, each extracted at 20 Ohm. The global route's via count per net was not read, so the via part of the estimate could not be set against the extraction net by net.
 
+Closing with the new values
+---------------------------
+
+Two trial closing runs built both levels with an earlier version of the spare cells of commit 1a431e2, each from an empty build folder, on 34d588f. trialA used the platform's values and trialB flow/layer_rc.tcl. Both used 6 threads. The flow's own reports give the figures below (func, slow corner for setup, fast for hold), with release 2.1 for reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (platform RC, no spares)
+     - trialA (platform RC)
+     - trialB (new RC)
+   * - Partition setup at global route (ns)
+     - +0.036
+     - +0.025
+     - -0.419
+   * - Partition setup at the start of ECO rounds 1, 2 and 3 (ns)
+     - -0.526, -0.208, +0.226
+     - -0.798, +0.010, -0.003
+     - -0.103, +0.208, +0.107
+   * - Partition final setup and hold (ns)
+     - +0.184, +0.054
+     - +0.224, +0.048
+     - +0.109, +0.045
+   * - Partition standard-cell area (um2)
+     - 356,267
+     - 363,589 (spares included)
+     - 369,697 (spares included)
+   * - Top setup at global route (ns)
+     - -0.228
+     - +0.045
+     - -0.106
+   * - Top setup at the start of ECO rounds 1 and 2 (ns)
+     - -1.071, +0.083
+     - -0.221, +0.007
+     - +0.191, +0.298
+   * - Top final setup and hold (ns)
+     - +0.082, +0.047
+     - +0.060, +0.052
+     - +0.298, +0.050
+
+With the new values the first extraction comes within 0.32 ns of the global route at the partition and reads better than it at the top, where the platform's values left gaps of 0.82 and 0.27 ns in trialA. The partition's second ECO round starts with 0.2 ns to spare, so its third round only repairs hold. The estimate's pessimism on most paths costs 1.7% of partition area (6,100 um2 of repair) and leaves less setup margin at the end (+0.109 ns against +0.224 ns), while the top ends with more (+0.298 ns against +0.060 ns). Since the first ECO round's start moved from -0.798 to -0.103 ns and every figure still meets its target, we keep the new values.
+
+The release 2.2 record run (45eecb9, runs/release_2.2.rst) used the new values with the final spare placement. The partition's global route read -0.068 ns, and its three ECO rounds started at -0.253, -0.073 and +0.192 ns. The top's global route read +0.040 ns, and its two rounds started at +0.279 and +0.280 ns. Sign-off gave setup +0.185 ns and hold +0.046 ns in the partition and +0.366 and +0.075 ns at the top.
+
+Note that the tie nets of trialA and trialB carried their tie cells' names, which broke SPEF and the sign-off netlist read. The sign-off of both trials was therefore not used, and the release run carries the renamed nets.
+
 Not measured
 ------------
 

@@ -600,3 +600,102 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 186,901
      - release_2.1.rst
+   * - trialA, spares with the platform RC, make signoff NUM_CORES=6
+     - ftic_phase
+     - 34d588f with an earlier version of the spare scripts of 1a431e2, platform layer RC
+     - GDS, flow report; its sign-off failed on tie nets named as their cells and was stopped
+     - +0.224
+     - 0.000
+     - +0.048
+     - 0
+     - not run
+     - 363,589
+     - rc_fit.rst
+   * - trialA, spares with the platform RC
+     - frome_tic
+     - 34d588f with an earlier version of the spare scripts of 1a431e2, platform layer RC
+     - GDS, flow report
+     - +0.060
+     - 0.000
+     - +0.052
+     - 0
+     - not run
+     - 187,932
+     - rc_fit.rst
+   * - trialB, spares with the fitted RC, make signoff NUM_CORES=6 then make top NUM_CORES=4
+     - ftic_phase
+     - 34d588f with an earlier version of the scripts of 1a431e2
+     - GDS, flow report
+     - +0.109
+     - 0.000
+     - +0.045
+     - 0
+     - not run
+     - 369,697
+     - rc_fit.rst
+   * - trialB, spares with the fitted RC
+     - frome_tic
+     - 34d588f with an earlier version of the scripts of 1a431e2
+     - GDS, flow report
+     - +0.298
+     - 0.000
+     - +0.050
+     - 0
+     - not run
+     - 186,441
+     - rc_fit.rst
+   * - release 2.2, make signoff NUM_CORES=8 SIGNOFF_RECORD=--record from an empty build folder
+     - ftic_phase
+     - 45eecb9
+     - full sign-off (SIGNOFF PASS)
+     - +0.185
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 369,069
+     - release_2.2.rst
+   * - release 2.2, make signoff NUM_CORES=8 SIGNOFF_RECORD=--record from an empty build folder
+     - frome_tic
+     - 45eecb9
+     - full sign-off (SIGNOFF PASS)
+     - +0.366
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 185,279
+     - release_2.2.rst
+   * - release 2.2 release bars, signoff run --release
+     - ftic_phase
+     - 6c4c268
+     - full sign-off with the release bars (SIGNOFF PASS)
+     - +0.185
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 369,069
+     - release_2.2.rst
+   * - release 2.2 release bars, signoff run --release
+     - frome_tic
+     - 6c4c268
+     - full sign-off with the release bars (SIGNOFF PASS)
+     - +0.366
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 185,279
+     - release_2.2.rst
+   * - metal-only ECO rehearsal on the release 2.2 partition, make metal-eco-phase
+     - ftic_phase
+     - 45eecb9 (ECO), 6c4c268 with the except list of this commit (sign-off)
+     - GDS and sign-off with --record (SIGNOFF PASS, frozen: 0 cells moved, 8 nets rerouted)
+     - +0.185
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 369,069
+     - metal_eco_rehearsal.rst

@@ -14,5 +14,5 @@ gds = "build/metal_eco/ftic_phase/final.gds"
 [frozen]
 start = "build/ftic_phase/final.odb"
 keep = ["base_layers", "ports", "pins", "outline", "netlist", "logic"]
-except = ["spare_21_inv0", "spare_21_inv1", "_28541_"]
-reason = "the rehearsal puts the two spare inverters of one cluster in series in front of one load pin, so those three cells take new inputs"
+except = ["spare_19_inv0", "spare_19_inv1", 'u_kernel_mac.low_partial\[76\]$_DFF_PN0_']
+reason = "the rehearsal puts the two spare inverters of one cluster in series in front of one register input, so those three cells take new inputs"

@@ -4,52 +4,68 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 ![Top level, routed](runs/frome_tic_routed.png)
 
-**Release 2.1: both levels are signed off.** The release is the layout of closing11 (flow commit 4a6698e) with the hand-off views of commit e2a0a8f (runs/release_2.1.rst). In this session `make signoff NUM_CORES=8 SIGNOFF_RECORD=--record` ran from an empty build folder in the project's checkout (88 minutes) and again at e2a0a8f on the built stages (33 minutes). Both runs gave SIGNOFF PASS for `ftic_phase` (29 checks passed) and `frome_tic` (30 passed, `lock` and `levels` included), every own check passed, and runs/signoff.csv did not change by a digit. The release bars (`signoff run signoff/NAME.toml --release`) passed at both levels with the record within bounds.
+**Release 2.2: both levels are signed off.** The release is a new layout of the frozen RTL with spare-cell clusters in both levels and the flow's wire RC fitted to this design's extraction (runs/release_2.2.rst). `make signoff NUM_CORES=8 SIGNOFF_RECORD=--record` ran from an empty build folder in a worktree of the project at 45eecb9 (85 minutes) and gave SIGNOFF PASS for `ftic_phase` (29 checks passed) and `frome_tic` (30 passed, `lock` and `levels` included). The release bars (`signoff run signoff/NAME.toml --release`) passed at both levels on the same databases at 6c4c268. The hand-off's 26 read-backs passed, and every broken view failed.
 
-Closed at release 2.1:
+Closed at release 2.2, each with its run:
 
-- Timing views. Each level has a late and an early view per corner that carry the 5% OCV. Under the hand-off SDC no port reads more than 2.7 ps more slack through them than through the netlists with their SPEF (release 2.0: up to 231 ps). The top's `clk` view gives the earliest and latest clock arrival at every register and SRAM of both levels, 2.603 and 3.630 ns after the pin at the slow corner, equal to the flat arrivals to 1 ps. The read-back checks every port and both clock tree paths, and fails on views written without the derates or with the paths swapped (runs/handoff_views.rst).
-- The top's unexplained 0.10 ns hold gap at `reg_wdata[28]`. The release 2.0 model was written without driving cells, so `reg_clk` reached its first clock buffer with no slew, and that buffer was 0.105 ns faster than in the netlist (runs/handoff_views.rst, "The top's hold gap of release 2.0").
-- The kit's extra DRC rules. A full sign-off of each level with `extra_rules = true` (`make signoff-extra-rules`) passed, with no marker from the 862 rules: 853 s of DRC in the partition and 769 s at the top. The plain full sign-off runs the same extra decks. A `--release` run leaves them out above 10,000 cells, even with `extra_rules = true`, so the release bars do not judge them.
-- Fill and spare cells are stated in doc/integration.rst ("Fill and spare cells"): no fill and no spare cells in either level, and the timing makes no allowance for fill.
+- Spare cells. The partition carries 30 clusters (510 cells, 1.92% of its standard-cell area) and every one of its cells lies within 180 um of a spare of each kind. The top carries 31 clusters (372 cells). Each cluster holds two reset registers and NAND2, NOR2, inverter, MUX2, XNOR2, AOI21 and a four-times buffer, with its own tie cells (doc/integration.rst, "Spare cells"). Lists with master and location are in doc/spares_ftic_phase.csv and doc/spares_frome_tic.csv and in the hand-off, and runs/ftic_phase_spares.png and runs/frome_tic_spares.png show them. Record run at 45eecb9, `make check-spares`.
+- A metal-only ECO flow (`make metal-eco-phase`), rehearsed on the release partition with two spare inverters in series in front of one register input. The result is signed off (SIGNOFF PASS, 30 passed) against the release database with base layers, ports, pins, outline, netlist and logic frozen: no cell added, moved or resized, 8 nets rerouted, Metal1 to Metal5 and Via1 to Via4 changed, setup and hold unchanged, 8.3 minutes to GDS (runs/metal_eco_rehearsal.rst, not part of the release).
+- The flow's layer RC. The platform's values read wire resistance 1.4 to 5.6 times the extraction's, vias at 2 Ohm against 20, Metal5 capacitance at half, and had no TopMetal1 value. flow/layer_rc.tcl is generated from the release 2.1 extraction (runs/rc_fit.rst). The partition's first ECO round now starts at -0.253 ns after a global route at -0.068 ns (2.1: -0.526 after +0.036), and the top's at +0.279 ns after +0.040 ns (2.1: -1.071 after -0.228).
+- Surviving mutants. Each of the eight is described below, partition mutants 5 and 96 are caught by the partition's own bench, and the other six have a directed run or a proof that shows why no test at the ports can see them ("Surviving mutants").
+- Clock tree. Insertion fell to 3.329 ns and skew to 0.544 ns at the slow corner (2.1: 3.683 and 0.710 ns), since the estimate now reads the clock wires as the extraction does.
 
-Open at release 2.1, each with the run that shows it:
+Open at release 2.2:
 
-- Density was not checked. Sign-off notes "density was not checked" in every run, since it needs the chip's fill.
-- No chip-level router has used the top's abstract for pin access. The hand-off read-back only links it (runs/handoff_views.rst).
-- The views hold for the hand-off SDC's `sg13g2_buf_2` driving cell and 20 fF loads, and model func only. Their port-net correction reaches 34 ps at the top (`scan_in[0]`), and a much stronger chip driver would need less of it.
-- Surviving mutants in the e2a0a8f record run: 2, 5, 96 and 103 in the partition (93.3% caught, 90% in control logic), and 8, 13, 26 and 28 at the top (86.7%, 100% in control logic). In the first record run of the session mutant 13 was set aside by rule and the top read 90%.
-- No timing figure includes fill, and the effect of fill was not measured.
+- The top's spare clusters miss both bars of their check. They take 3.28% of its standard-cell area (bar 3%), and 36 clock-tree buffers, built after the clusters are placed, lie 201 to 804 um from a spare (bar 200 um). 29 of them belong to the register port's tree, which runs up the channel between partitions 2 and 3, and 7 to the trunk of `clk`. Covering them took 14 more clusters, 4.96% of the area, in a scratch run. The top's cells lie in bands round four partitions on a 4.4 mm strip, so the two bars cannot both be met there with two registers in every cluster (runs/release_2.2.rst, "Own checks").
+- The partition's two new bench runs are an extra bench, which sign-off counts for the mutant check but not at a release. The release bars therefore read 28 of 30 in the partition, and 29 of 30 otherwise.
+- Density was not checked, since it needs the chip's fill, and no timing figure includes fill.
+- No chip-level router has used the top's abstract for pin access. The views hold for the hand-off SDC's `sg13g2_buf_2` driving cell and 20 fF loads, and model func only.
+- The kit's extra DRC rules ran inside the record run's full sign-off (six extra decks, no marker at either level), but `signoff-extra-rules` was not run again on these databases.
 
-The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze"). The change that closed the partition's wrap feedthrough in release 2.0 was to its hold budget (commit 0da75f7, "FROME-TIC partition port budgets", section "Hold").
+The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
 
 ## Targets
 
-Each figure names the run and commit that made it. runs/runs.rst has every run, and runs/closing_runs.rst has the closing runs. closing11 is a fresh clone of 4a6698e, built from an empty build folder and signed off with `--record`. The two record runs of release 2.1 (3cbc431 from an empty build folder, and e2a0a8f) rebuilt the same layout and repeated every figure below, runs/signoff.csv included.
+Each figure names the run and commit that made it. runs/runs.rst has every run, and runs/closing_runs.rst has the closing runs. The release 2.2 record run built both levels from an empty build folder at 45eecb9 and signed them off with `--record`. The floorplan and clock-tree checks ran again at 6c4c268 on the same databases, after the two script changes described in runs/release_2.2.rst.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition +0.225 ns; top +0.206 ns on the partition's views; flat across both levels +0.082 ns (the flat check and the flow read the kit's Liberty, sign-off the platform's) | closing11, 4a6698e: full sign-off of each level, flat-timing |
-| Hold | fast corner, every mode | partition +0.071 ns; top +0.069 ns; flat +0.047 ns | closing11, 4a6698e |
-| Register port clock | 25 MHz, asynchronous | met at both levels | closing11, 4a6698e |
-| Scan shift | 25 MHz | met at both levels and flat (+1.619 ns); every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94) | closing11, 4a6698e, check-scan-shift |
-| Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, closing11 sign-off |
-| Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, closing11 sign-off |
-| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.683 ns slow, 1.591 ns fast | clock-tree-report (flat, extracted), closing11, 4a6698e |
-| Clock skew | at most 0.8 ns across both levels | 0.710 ns slow (top registers 2.97 to 3.55 ns, partitions 3.06 to 3.68 ns), 0.341 ns fast | clock-tree-report, closing11, 4a6698e |
-| Clock-pin slew | at most 150 ps at the typical corner | partition 122.5 ps, top 115.6 ps | full sign-off, closing11, 4a6698e |
-| Starting utilization | 52% in partitions | 52.5% | check-floorplan on the placed partition, closing11, 4a6698e |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.047% (VDD) and 0.057% (VSS); top 0.41% (VDD) and 0.46% (VSS) at the strap ends | full sign-off, closing11, 4a6698e |
-| Power | reported | partition 38.7 mW on the workload; whole block 168.4 mW (four partitions included) | full sign-off, closing11, 4a6698e |
-| Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL; 23,594 and 12,438 in the final layouts; 77,372 across both levels | closing11, 4a6698e |
-| Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | closing11, 4a6698e |
-| DRC, LVS | clean, no waiver | clean at both levels, with the kit's extra rules too (862 rules); density not checked, as it needs the chip's fill | full sign-off, closing11, 4a6698e; extra rules: signoff/LEVEL.extra_rules.toml on the release databases, 000e55e |
-| Antennas across the partition edge | the kit's rules | no ratio over 220 in the top's GDS, four inputs between 200 and 220 (200.6, `out_e_out[17]` in each partition) | check-antenna-strict (own check, standing in for sign-off, which does not see them), closing11, 4a6698e |
-| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three, flat too; 4 scan chains per partition and 6 at the top | full sign-off and flat-timing, closing11, 4a6698e |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | full sign-off, closing11, 4a6698e |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 18 of 20; top 26 of 30 and 20 of 20 (survivors 8, 13, 26 and 28; 27 of 30 in runs where survivor 13 is set aside) | full sign-off, closing11, 4a6698e |
+| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition +0.185 ns; top +0.366 ns on the partition's views; flat across both levels +0.179 ns (the flat check and the flow read the kit's Liberty, sign-off the platform's) | release 2.2 record run, 45eecb9: full sign-off of each level, flat-timing |
+| Hold | fast corner, every mode | partition +0.046 ns; top +0.075 ns; flat +0.050 ns | release 2.2 record run, 45eecb9 |
+| Register port clock | 25 MHz, asynchronous | met at both levels | release 2.2 record run, 45eecb9 |
+| Scan shift | 25 MHz | met at both levels and flat (+2.116 ns); every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94) | release 2.2 record run, 45eecb9, check-scan-shift |
+| Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, release 2.2 record run, 45eecb9 |
+| Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, release 2.2 record run, 45eecb9 |
+| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.329 ns slow, 1.480 ns fast | clock-tree-report (flat, extracted), release 2.2 databases, 6c4c268 |
+| Clock skew | at most 0.8 ns across both levels | 0.544 ns slow (top registers 2.785 to 3.150 ns, partitions 2.824 to 3.329 ns), 0.264 ns fast | clock-tree-report, release 2.2 databases, 6c4c268 |
+| Clock-pin slew | at most 150 ps at the typical corner | partition 117.0 ps, top 103.2 ps | full sign-off, release 2.2 record run, 45eecb9 |
+| Starting utilization | 52% in partitions | 53.0% without the spare cells, 54.2% with them | check-floorplan on the placed partition, release 2.2 databases, 6c4c268 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.05% (VDD and VSS); top 1.34% (VDD, at buffers north of partition 3) and 0.46% (VSS) | full sign-off, release 2.2 record run, 45eecb9 |
+| Power | reported | partition 39.0 mW on the workload; whole block 167.6 mW (four partitions included) | full sign-off, release 2.2 record run, 45eecb9 |
+| Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL; 24,535 and 12,295 placed in the final layouts, spares included; 77,372 across both levels | release 2.2 record run, 45eecb9 |
+| Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | release 2.2 record run, 45eecb9 |
+| DRC, LVS | clean, no waiver | clean at both levels, the six extra decks included; density not checked, as it needs the chip's fill | full sign-off, release 2.2 record run, 45eecb9 |
+| Antennas across the partition edge | the kit's rules | no ratio over 220 in the top's GDS, eight inputs between 200 and 220 (200.7 at most, `history_data[25]` in each partition) | check-antenna-strict (own check, standing in for sign-off, which does not see them), release 2.2 record run, 45eecb9 |
+| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three, flat too; 4 scan chains per partition and 6 at the top | full sign-off and flat-timing, release 2.2 record run, 45eecb9 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | full sign-off, release 2.2 record run, 45eecb9 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 19 of 20 with its extra bench (28 of 30 and 18 of 20 at a release); top 26 of 30 and 20 of 20 (survivors below) | full sign-off, release 2.2 record run, 45eecb9 |
+| Spare cells | about 2% of the standard-cell area (1.5 to 3%), every cell within 200 um of a spare flop and of each logic kind | partition 1.92%, 180.0 um at most; top 3.28%, and 36 clock-tree buffers 201 to 804 um away (missed, see above) | check-spares, release 2.2 record run, 45eecb9 |
 
-Open items would be listed in signoff/pending, which is empty at closing11 and at release 2.1. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is about 3.6% faster on the kernel MAC paths at the slow corner. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
+Open items would be listed in signoff/pending, which is empty at release 2.2. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is about 3.6% faster on the kernel MAC paths at the slow corner. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
+
+## Surviving mutants
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at each level. Eight survived every run of release 2.1. The partition's own bench (`ftic_phase_tb` in tb/ftic_tb.sv, an extra bench that sign-off counts for the mutant check but not at a release) now catches 5 and 96. The other six change state that no test at the level's ports can see, and each is listed with the run that shows it (runs/mutant_survivors.rst). `python3 tests/survivors/directed.py` applies each mutant to a copy of the RTL, runs the top's cases on both copies, and requires every output to match while the changed state differs. `make -C tests/proofs all` proves that the LMS engine's second waiting place never fills, and fails on its bad input.
+
+| Mutant | Level | What it changes | Answer | Run |
+|---|---|---|---|---|
+| 2, 103 | ftic_phase | `read_pending_a` of history slice 0 or 1 stuck at 1, so the port A read register reloads A_DOUT at every edge and differs only between a reset and the next BIST read of port A | Survives. Every compare of `read_data_a` follows a read of its own | `python3 tests/survivors/directed.py`: outputs equal in 24 runs, `read_data_a` differs |
+| 5 | ftic_phase | `load_pending` not reset, so a reset pulse between edges just after a `SHADOW_LOAD` leaves the load pending and the shadow takes the stale read register | Caught at the partition's ports. The top swaps only after four fresh loads | `ftic_phase_tb` `+test=load_reset` (extra bench, not counted at a release) |
+| 96 | ftic_phase | Half 0's memory enable rises in the write-back of a half 1 `KBANK_ADD` and acts on the command then in the bus register, whatever its slot | Caught at the partition's ports. At the top the arbiter's two idle cycles leave only a read of word 0 | `ftic_phase_tb` `+test=add_meet` (extra bench, not counted at a release) |
+| 8 | frome_tic | `mbist_check` takes the next step's check bit when a run is stopped in RUN | Survives. The repeated operation gives the same fail bits either way | `python3 tests/survivors/directed.py`: outputs and fail bits equal, `mbist_check` differs |
+| 13 | frome_tic | SCE inverted at one history port B read gate, so `read_data_b` of partition 1, slice 1 reloads B_DOUT at every edge | Survives. Responses and compares follow a read of their own. Sign-off sets it aside in some runs | `python3 tests/survivors/directed.py`: outputs equal, `read_data_b` differs |
+| 26 | frome_tic | `word_age` loaded in every cycle, not only with `ref_valid` | Survives. The age is used only in the cycle after `ref_valid` | `python3 tests/survivors/directed.py`: outputs equal, `word_age` differs |
+| 28 | frome_tic | Bit 8 of `place[1].age + 1` inverted in `aged[1]` | Survives. The second waiting place never fills (design review row 12) | `make -C tests/proofs all`: proof passes, bad input fails |
 
 ## Repository
 
@@ -58,24 +74,28 @@ Open items would be listed in signoff/pending, which is empty at closing11 and a
 | `doc/` | The plan (specification, floorplan, clocking, power, RTL freeze), the interface, the bus plan with the pins as built, the partition port budgets and the design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Bit-exact reference model and the generator of the bench's cases |
-| `tb/`, `tests/cases/` | Self-checking top-level bench, SRAM models, generated stimulus and expected results, bad inputs for the own checks |
+| `tb/`, `tests/` | Self-checking top-level bench and the partition's own bench, SRAM models, generated stimulus and expected results, bad inputs for the own checks, directed runs and a proof for the surviving mutants |
 | `constraints/` | SDC for each level and mode |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, with a checkpoint after each |
-| `scripts/`, `checks.mk`, `handoff.mk` | Floorplan and scan target check, scan shift simulation, four-state reset simulation, strict antenna check, flat timing, clock insertion and skew, bus report, hand-off views |
+| `scripts/`, `checks.mk`, `handoff.mk`, `metal_eco.mk` | Floorplan and scan target check, scan shift simulation, four-state reset simulation, strict antenna check, spare-cell check, flat timing, clock insertion and skew, bus report, hand-off views and spare lists, the layer RC fit, the metal-only ECO variant |
 | `signoff/`, `designs/` | Sign-off configuration of each level, its variant with the kit's extra DRC rules, and the pending list |
 | `runs/` | Run table, run records, sign-off figures (`signoff.csv`, written by `signoff run --record`) and layout pictures |
 
 ## Tools
 
-The project needs the installed EDA tools (Yosys with its built-in slang reader, OpenROAD, Verilator, Icarus Verilog, KLayout), Python 3, the IHP SG13G2 PDK under `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level. `build/` holds everything that is built and may be a link to a cache folder.
+The project needs the installed EDA tools (Yosys with its built-in slang reader, OpenROAD, Verilator, Icarus Verilog, KLayout, and SymbiYosys with yosys-smtbmc and Z3 for the proof), Python 3, the IHP SG13G2 PDK under `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level. `build/` holds everything that is built and may be a link to a cache folder.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's self-test, sign-off of design, bench, coverage and mutants on both levels, the partition flow through placement with the floorplan checks, and the early sign-off of both levels |
+| `make ci` | The test command: the model's self-test, sign-off of design, bench, coverage and mutants on both levels, the partition flow through placement with the floorplan checks, the early sign-off of both levels, and the survivors' directed runs and proof |
 | `make signoff` | Both levels from RTL to GDS, the full sign-off of each, and the own checks (floorplan, scan shift, four-state reset, strict antennas, flat timing, clock insertion and skew, each with its bad input). A closing run adds `SIGNOFF_RECORD=--record` to renew runs/signoff.csv |
 | `make handoff` | The hand-off views of both levels from the final databases, each read back once (runs/handoff_views.rst); `make handoff-bad` runs the read-backs on broken views |
+| `make -f checks.mk check-spares check-spares-bad` | The own spare-cell check on both final databases (kinds, share, reach, tie-offs), and its bad input |
+| `make metal-eco-phase` | The metal-only ECO variant on the partition's final database, in build/metal_eco/ftic_phase; `signoff run signoff/ftic_phase.metal_eco.toml` signs it off against the start |
+| `make image-spares` | Pictures of both levels with the spare clusters marked |
+| `make -f checks.mk check-survivors` | The directed runs and the proof for the surviving mutants, each with its bad input (also in `make ci`) |
 | `make signoff-extra-rules` | The full sign-off of each level once more with the kit's extra DRC rules, in folders of its own |
 | `make phase`, `make top` | One level to GDS, with the partition's views for the top |
 | `make -f checks.mk check-scan-shift check-reset-x` | The own scan shift and four-state reset checks |
