@@ -27,6 +27,10 @@ The layout was built from committed files in a git worktree of the project (/wor
      - 45eecb9, same databases
      - 254 s and 30 s on 3 threads
      - all 26 read-backs passed, every broken view failed
+   * - ``signoff run signoff/LEVEL.extra_rules.toml --out build/signoff/extra_rules_LEVEL``
+     - 1958c1f, same databases
+     - 8.1 and 11.6 min (-j 6 each, side by side)
+     - SIGNOFF PASS at both levels (30 and 31 passed), DRC clean with the extra rules (449 s and 695 s)
    * - ``signoff run signoff/LEVEL.toml --release --out build/signoff/release_LEVEL``
      - 6c4c268, same databases
      - 5.6 and 6.6 min (-j 6, one after the other)
@@ -150,5 +154,4 @@ Figures that changed by more than rounding
 Not run
 -------
 
-- The kit's extra DRC rules were not run on the release 2.2 databases. The plain full sign-off of the record run ran the six extra decks at both levels with no marker, as in release 2.1, and ``--release`` leaves them out above 10,000 cells.
 - Density was not checked, since it needs the chip's fill.

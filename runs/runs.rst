@@ -699,3 +699,25 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 369,069
      - metal_eco_rehearsal.rst
+   * - release 2.2 extra rules, signoff run signoff/LEVEL.extra_rules.toml
+     - ftic_phase
+     - 1958c1f
+     - full sign-off with the kit's extra DRC rules (SIGNOFF PASS, DRC 449 s)
+     - +0.185
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 369,069
+     - release_2.2.rst
+   * - release 2.2 extra rules, signoff run signoff/LEVEL.extra_rules.toml
+     - frome_tic
+     - 1958c1f
+     - full sign-off with the kit's extra DRC rules (SIGNOFF PASS, DRC 695 s)
+     - +0.366
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 185,279
+     - release_2.2.rst

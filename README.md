@@ -12,6 +12,7 @@ Closed at release 2.2, each with its run:
 - A metal-only ECO flow (`make metal-eco-phase`), rehearsed on the release partition with two spare inverters in series in front of one register input. The result is signed off (SIGNOFF PASS, 30 passed) against the release database with base layers, ports, pins, outline, netlist and logic frozen: no cell added, moved or resized, 8 nets rerouted, Metal1 to Metal5 and Via1 to Via4 changed, setup and hold unchanged, 8.3 minutes to GDS (runs/metal_eco_rehearsal.rst, not part of the release).
 - The flow's layer RC. The platform's values read wire resistance 1.4 to 5.6 times the extraction's, vias at 2 Ohm against 20, Metal5 capacitance at half, and had no TopMetal1 value. flow/layer_rc.tcl is generated from the release 2.1 extraction (runs/rc_fit.rst). The partition's first ECO round now starts at -0.253 ns after a global route at -0.068 ns (2.1: -0.526 after +0.036), and the top's at +0.279 ns after +0.040 ns (2.1: -1.071 after -0.228).
 - Surviving mutants. Each of the eight is described below, partition mutants 5 and 96 are caught by the partition's own bench, and the other six have a directed run or a proof that shows why no test at the ports can see them ("Surviving mutants").
+- The kit's extra DRC rules. `signoff run signoff/LEVEL.extra_rules.toml` on the release databases at 1958c1f gave SIGNOFF PASS at both levels (30 and 31 passed), with no marker (449 s of DRC in the partition, 695 s at the top).
 - Clock tree. Insertion fell to 3.329 ns and skew to 0.544 ns at the slow corner (2.1: 3.683 and 0.710 ns), since the estimate now reads the clock wires as the extraction does.
 
 Open at release 2.2:
@@ -20,7 +21,6 @@ Open at release 2.2:
 - The partition's two new bench runs are an extra bench, which sign-off counts for the mutant check but not at a release. The release bars therefore read 28 of 30 in the partition, and 29 of 30 otherwise.
 - Density was not checked, since it needs the chip's fill, and no timing figure includes fill.
 - No chip-level router has used the top's abstract for pin access. The views hold for the hand-off SDC's `sg13g2_buf_2` driving cell and 20 fF loads, and model func only.
-- The kit's extra DRC rules ran inside the record run's full sign-off (six extra decks, no marker at either level), but `signoff-extra-rules` was not run again on these databases.
 
 The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
 
@@ -44,7 +44,7 @@ Each figure names the run and commit that made it. runs/runs.rst has every run, 
 | Power | reported | partition 39.0 mW on the workload; whole block 167.6 mW (four partitions included) | full sign-off, release 2.2 record run, 45eecb9 |
 | Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL; 24,535 and 12,295 placed in the final layouts, spares included; 77,372 across both levels | release 2.2 record run, 45eecb9 |
 | Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | release 2.2 record run, 45eecb9 |
-| DRC, LVS | clean, no waiver | clean at both levels, the six extra decks included; density not checked, as it needs the chip's fill | full sign-off, release 2.2 record run, 45eecb9 |
+| DRC, LVS | clean, no waiver | clean at both levels, the six extra decks included; density not checked, as it needs the chip's fill | full sign-off, release 2.2 record run, 45eecb9; extra rules: signoff/LEVEL.extra_rules.toml on the release databases, 1958c1f |
 | Antennas across the partition edge | the kit's rules | no ratio over 220 in the top's GDS, eight inputs between 200 and 220 (200.7 at most, `history_data[25]` in each partition) | check-antenna-strict (own check, standing in for sign-off, which does not see them), release 2.2 record run, 45eecb9 |
 | Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three, flat too; 4 scan chains per partition and 6 at the top | full sign-off and flat-timing, release 2.2 record run, 45eecb9 |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | full sign-off, release 2.2 record run, 45eecb9 |
