@@ -6,6 +6,7 @@ include flow/rtl_files.mk
 include checks.mk
 include handoff.mk
 include metal_eco.mk
+include eco.mk
 
 PHASE_DIR = build/ftic_phase
 TOP_DIR = build/frome_tic

@@ -1,10 +1,4 @@
 include = "signoff/frome_tic.limits.toml"
-design = "designs/frome_tic.json"
-
-[files]
-synth = "build/frome_tic/synth.v"
-odb = "build/frome_tic/final.odb"
-gds = "build/frome_tic/final.gds"
 
 # MODES
 [[mode]]
