@@ -36,13 +36,17 @@ check-scan-shift-bad:
 	echo "scan shift check failed on chain $$chain as expected"
 
 # SPARE CELLS
+# After the top's metal-only ECO, SPARE_TOP_ARGS=--used counts the spares in
+# use apart from those left.
 SPARE_REPORT = openroad -no_init -python -exit scripts/spare_report/spare_report.py
+SPARE_TOP_ARGS ?=
 
 check-spares:
 	@status=0; \
 	for run in ftic_phase=$(CHECK_PHASE_DB) frome_tic=$(CHECK_TOP_DB); do \
 		level=$${run%%=*}; out=$(CHECKS_DIR)/spares_$$level; mkdir -p $$out; \
-		$(SPARE_REPORT) --level $$level --db $${run#*=} --out $$out > $$out/log.txt 2>&1 || status=1; \
+		$(SPARE_REPORT) --level $$level --db $${run#*=} --out $$out $$(test $$level = frome_tic && echo $(SPARE_TOP_ARGS)) \
+			> $$out/log.txt 2>&1 || status=1; \
 		cat $$out/report.txt 2>/dev/null || { echo "FAIL: no spare report of $$level (see $$out/log.txt)"; status=1; }; \
 	done; \
 	exit $$status
@@ -67,8 +71,10 @@ check-spares-bad:
 	echo "spare check failed on the missing cluster $$cluster as expected"
 
 # FOUR-STATE RESET
+RESET_X_DESIGN ?= designs/frome_tic.json
+
 check-reset-x:
-	@python3 scripts/reset_xcheck/reset_xcheck.py --out $(CHECKS_DIR)/reset_x
+	@python3 scripts/reset_xcheck/reset_xcheck.py --design $(RESET_X_DESIGN) --out $(CHECKS_DIR)/reset_x
 
 # out_valid loses its reset in a copy of the combiner.
 check-reset-x-bad:

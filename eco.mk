@@ -8,7 +8,7 @@ ECO_PATCH = eco/phase_bypass.patch
 ECO_DESIGN = designs/frome_tic.phase_bypass.json
 ECO_CASES = $(sort $(wildcard tests/cases/*/*.hex))
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_LEFS = $(sort $(wildcard $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_*.lef))
+SRAM_LEFS = $(foreach master,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT_LIBS)/sg13g2_sram/lef/$(master).lef)
 
 .PHONY: eco-source eco-synth eco-diff eco-case-frozen
 
@@ -19,7 +19,7 @@ eco-source:
 			mkdir -p $(ECO_DIR)/tests; cp -r rtl tb model $(ECO_DIR)/; cp -r tests/cases $(ECO_DIR)/tests/; \
 			patch -p1 -d $(ECO_DIR) -i $(CURDIR)/$(ECO_PATCH); \
 			python3 $(ECO_DIR)/model/ftic_model.py --selftest; \
-			python3 $(ECO_DIR)/model/gen_cases.py phase_bypass'
+			python3 $(ECO_DIR)/model/gen_cases.py phase_bypass regs'
 
 eco-synth: eco-source
 	LEVEL_DIR=$(ECO_DIR) RTL_FILES="$(call design_files,$(ECO_DESIGN))" ABC_DELAY_PS=$(ABC_DELAY_PS) \
@@ -36,3 +36,85 @@ eco-diff: eco-synth synth-top abstract-phase
 			--lef $(PHASE_DIR)/ftic_phase.lef $(addprefix --lef ,$(SRAM_LEFS)) \
 			--gold $(TOP_DIR)/synth.v --gate $(ECO_DIR)/synth.v --expect eco/phase_bypass.changes \
 			> $(ECO_DIR)/reports/logic_diff.txt; status=$$?; cat $(ECO_DIR)/reports/logic_diff.txt; exit $$status'
+
+# METAL-ONLY ECO OF THE TOP
+# The release top's final database, with the change file on its spares, through
+# the flow's own final, extraction and GDS stages in a folder of its own.
+METAL_ECO_TOP_DIR = build/metal_eco/frome_tic
+METAL_ECO_TOP_CHANGE ?= flow/frome_tic/metal_eco_change.tcl
+METAL_ECO_TOP_INPUTS = $(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef $(TOP_SDC) \
+	$(PHASE_DIR)/abstract_slow.stamp $(PHASE_DIR)/abstract_fast.stamp
+
+.PHONY: metal-eco-top metal-eco-timing-top metal-eco-layers-top metal-eco-verify-top
+
+metal-eco-top: eco-diff gds-top
+	LEVEL_DIR=$(METAL_ECO_TOP_DIR) START_DIR=$(TOP_DIR) PHASE_DIR=$(PHASE_DIR) SDC_FILE=$(TOP_SDC) \
+	CHANGE_FILE=$(METAL_ECO_TOP_CHANGE) \
+	$(STAGE) $(METAL_ECO_TOP_DIR) eco $(METAL_ECO_TOP_DIR)/eco.odb $(METAL_ECO_TOP_INPUTS) $(METAL_ECO_TOP_CHANGE) \
+		flow/metal_eco.tcl flow/frome_tic/settings.tcl $(COMMON) -- \
+		$(OPENROAD) flow/metal_eco.tcl
+	LEVEL_DIR=$(METAL_ECO_TOP_DIR) \
+	$(STAGE) $(METAL_ECO_TOP_DIR) final $(METAL_ECO_TOP_DIR)/final.odb $(METAL_ECO_TOP_DIR)/eco.stamp \
+		flow/final.tcl flow/frome_tic/settings.tcl $(COMMON) -- \
+		$(OPENROAD) flow/final.tcl
+	LEVEL_DIR=$(METAL_ECO_TOP_DIR) STAGE_NAME=final \
+	$(STAGE) $(METAL_ECO_TOP_DIR) final_spef $(METAL_ECO_TOP_DIR)/final_slow.spef $(METAL_ECO_TOP_DIR)/final.stamp \
+		flow/extract.tcl $(COMMON) -- \
+		$(OPENROAD) flow/extract.tcl
+	$(STAGE) $(METAL_ECO_TOP_DIR) gds $(METAL_ECO_TOP_DIR)/final.gds $(METAL_ECO_TOP_DIR)/final_spef.stamp $(PHASE_DIR)/gds.stamp \
+		flow/stream_gds.py flow/stage.sh -- \
+		klayout -zz -rd def_file=$(METAL_ECO_TOP_DIR)/final.def -rd gds_file=$(METAL_ECO_TOP_DIR)/final.gds -rd design=frome_tic \
+			-rd extra_lefs=$(PHASE_DIR)/ftic_phase.lef -rd extra_gds=$(PHASE_DIR)/final.gds -r flow/stream_gds.py
+	$(MAKE) --no-print-directory metal-eco-verify-top
+	$(MAKE) --no-print-directory metal-eco-timing-top
+	$(MAKE) --no-print-directory metal-eco-layers-top
+
+# The ECO's netlist against the patched synthesis, with scan held off and the
+# spare flops named as the change file printed them. Any difference fails.
+metal-eco-verify-top:
+	@python3 scripts/eco/logic_diff.py --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--lef $(PHASE_DIR)/ftic_phase.lef $(addprefix --lef ,$(SRAM_LEFS)) --hold scan_en=0 --hold test_mode=0 \
+		--ignore 'spare_*_flop*' --ignore 'scan_in*' --ignore 'scan_out*' --ignore 'u_phase*/scan_in*' \
+		$$(awk '{ print "--map " $$1 "=" $$2 }' $(METAL_ECO_TOP_DIR)/reports/metal_eco_registers.txt) --gold $(ECO_DIR)/synth.v --gate $(METAL_ECO_TOP_DIR)/final.v \
+		--expect /dev/null > $(METAL_ECO_TOP_DIR)/reports/logic_diff.txt; \
+	status=$$?; tail -n 5 $(METAL_ECO_TOP_DIR)/reports/logic_diff.txt; exit $$status
+
+metal-eco-timing-top:
+	@status=0; \
+	LEVEL_DIR=$(METAL_ECO_TOP_DIR) PHASE_DIR=$(PHASE_DIR) SDC_FILE=$(TOP_SDC) \
+	$(STAGE) $(METAL_ECO_TOP_DIR) eco_timing $(METAL_ECO_TOP_DIR)/reports/metal_eco_timing.txt $(METAL_ECO_TOP_DIR)/final_spef.stamp \
+		$(TOP_SDC) flow/metal_eco_timing.tcl flow/frome_tic/settings.tcl $(COMMON) -- \
+		$(OPENROAD) flow/metal_eco_timing.tcl || status=1; \
+	cat $(METAL_ECO_TOP_DIR)/reports/metal_eco_timing.txt; \
+	for mode in func mbist; do \
+		for corner in $(TIMING_CORNERS); do \
+			sdc=constraints/frome_tic.$$mode.sdc; \
+			report=$(METAL_ECO_TOP_DIR)/reports/final_$${mode}_$$corner.rpt; \
+			LEVEL_DIR=$(METAL_ECO_TOP_DIR) PHASE_DIR=$(PHASE_DIR) STAGE_NAME=final SDC_FILE=$$sdc MODE=$$mode CORNER=$$corner \
+			$(STAGE) $(METAL_ECO_TOP_DIR) timing_final_$${mode}_$$corner $$report $(METAL_ECO_TOP_DIR)/final_spef.stamp \
+				$(PHASE_DIR)/abstract_$$corner.stamp $$sdc flow/report_timing.tcl flow/frome_tic/settings.tcl $(COMMON) -- \
+				$(OPENROAD) flow/report_timing.tcl || status=1; \
+			head -n 1 $$report; \
+		done; \
+	done; \
+	exit $$status
+
+# Which layers the ECO changed; a base layer that differs fails it.
+metal-eco-layers-top:
+	$(STAGE) $(METAL_ECO_TOP_DIR) gds_layers $(METAL_ECO_TOP_DIR)/reports/gds_layers.txt $(TOP_DIR)/final.gds \
+		$(METAL_ECO_TOP_DIR)/gds.stamp flow/gds_layers.py flow/stage.sh -- \
+		klayout -zz -rd first=$(TOP_DIR)/final.gds -rd second=$(METAL_ECO_TOP_DIR)/final.gds \
+			-rd report=$(METAL_ECO_TOP_DIR)/reports/gds_layers.txt -r flow/gds_layers.py
+	@tail -n 3 $(METAL_ECO_TOP_DIR)/reports/gds_layers.txt
+
+# OWN CHECKS ON THE ECO'D TOP
+# The same scripts as on the release, with the ECO's database, GDS, SPEF and
+# design file in a folder of their own.
+ECO_CHECK_VARS = CHECKS_DIR=build/checks/phase_bypass CHECK_TOP_DB=$(METAL_ECO_TOP_DIR)/final.odb \
+	CHECK_TOP_GDS=$(METAL_ECO_TOP_DIR)/final.gds CHECK_PHASE_SPEF='build/ftic_phase/final_{corner}.spef' \
+	CHECK_TOP_SPEF='$(METAL_ECO_TOP_DIR)/final_{corner}.spef' RESET_X_DESIGN=$(ECO_DESIGN) SPARE_TOP_ARGS=--used
+
+.PHONY: eco-checks-top
+eco-checks-top:
+	@$(MAKE) -k --no-print-directory -f checks.mk $(ECO_CHECK_VARS) check-scan-shift check-reset-x \
+		check-antenna-strict check-spares flat-timing clock-tree-report

@@ -87,3 +87,42 @@ The plan was checked against the statement of work by working concrete cases thr
      - serious
      - The receiver pads against the fast corner's share of the limit, 0.4 ns, so registered inputs have a ``-min`` of -0.3 ns and ``wrap_w_out`` 0.35 ns. The top's sign-off still times these hops through the partition's fast view, and flat timing at the fast corner checks the real skew
      - closing10 and closing11 (runs/closing_runs.rst): the partition meets setup by +0.225 ns and hold by +0.071 ns at sign-off, and flat hold across both levels is +0.047 ns
+Per-phase bypass ECO (release 2.3)
+----------------------------------
+
+The plan for the per-phase bypass, a metal-only change of the release 2.2 top, was read in the same way. Each row names the run of release 2.3 that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - An ECO configuration that only points ``files.synth`` at the patched RTL keeps the top's design file, so ``rtl``, the bench, gate simulation, coverage and mutants run on the frozen RTL, and ``rtl`` fails on the new read-back and the split bypass nets
+     - serious
+     - The ECO has its own design file (designs/frome_tic.phase_bypass.json) with the patched RTL and bench copies, and its own synthesis, database and GDS paths (signoff/frome_tic.phase_bypass.toml)
+     - The ECO's full sign-off, with ``phase_bypass`` among its bench runs (runs/eco_phase_bypass.rst)
+   * - 17
+     - The spare registers are plain reset flops and each top cluster has one mux, while the change needs seven registers, each with a scan mux, and four hold muxes. A register left out of the chains passes sign-off, which does not trace chains, but breaks full scan
+     - serious
+     - The change file counts the spares it needs by kind against those within reach before it writes anything, and the three bypass registers get a scan mux built from two NOR2, an AOI21 and an inverter. All seven registers join chain 4
+     - ``check-scan-shift`` on the ECO'd top, with chain 4 at 997 flops (runs/eco_phase_bypass.rst)
+   * - 18
+     - Taking the nearest clock leaf and reset net can put a new register on a gated clock (the command or read gate), on the raw reset or on the register port's reset. The register then loads at the wrong time or resets with the wrong domain, ``equiv`` and ``crossings`` fail, and a leaf that already drives eight sinks breaks the fanout limit
+     - serious
+     - The change file takes only leaf nets traced through buffers alone to the ``clk`` port, and reset nets traced to the synchronized ``rst_n`` that resets ``bypass_enable``, each with seven sinks or fewer, and stops otherwise
+     - ``equiv`` and ``crossings`` in the ECO's sign-off, and the clock-tree report with the new sinks (runs/eco_phase_bypass.rst)
+   * - 19
+     - The top's spare check already fails at release 2.2 (3.28% of the area, 36 clock-tree buffers beyond 200 um), and no base layer can change, so it cannot pass after the ECO. The spares in use also leave the free pool, so reach grows near the clusters that the ECO takes. The README listed the miss, but signoff/pending was empty
+     - minor
+     - The top's spare misses stand in signoff/pending with their figures, and the spare check counts the spares in use apart and measures reach over the free ones
+     - ``check-spares`` on the ECO'd top (runs/eco_phase_bypass.rst)
+   * - 20
+     - Putting the interface change into the eco/ patch would leave the committed interface note with the old ``CONTROL`` map, which the chip team reads, while the integration notes describe the new one
+     - minor
+     - doc/interface.rst is edited in place, with the new bits marked as added by release 2.3. Only the RTL, the model and the bench change through the patch
+     - None. The ``phase_bypass`` case follows the edited note

@@ -364,7 +364,7 @@ Addresses are word addresses. Reads of unmapped addresses return 0 and writes to
      - ``CONTROL``
      - RW
      - 0
-     - [0] bypass, [1] LMS enable
+     - [0] bypass, [1] LMS enable, [7:4] phase bypass, bit 4+p for phase p (added by release 2.3)
    * - 0x0002
      - ``KERNEL_INDEX``
      - RW
@@ -416,6 +416,8 @@ Addresses are word addresses. Reads of unmapped addresses return 0 and writes to
      - 0
      - [3:2] slot, [1:0] 32-bit word of the kernel
 
+Phase p is bypassed when ``CONTROL`` bit 0 or bit 4+p is set. A bypassed phase puts sat16(4·x) on its lane, sets the bypass bit of its history entries, and so has its reference words dropped and counted by the LMS engine (plan, "LMS update"). The other phases are corrected and adapt as before.
+
 Word w of a kernel is the 32-bit word w[0] of half w[1]. Word 0 holds coefficients 0 and 1 (bits 15 to 0 and 31 to 16), word 1 holds coefficient 2 in bits 15 to 0, word 2 holds coefficients 3 and 4, and word 3 is empty. Bits that no coefficient occupies read as zero, and writes to them are ignored. Bank, history and active kernel accesses travel over the update bus, so they take about 15 cycles of ``clk`` beyond the handshake.
 
 Requests that meet
@@ -446,8 +448,10 @@ The arbiter grants one command per cycle in this order of priority: the kernel s
      - Dropped and counted (plan, "LMS update")
    * - Host access to the kernel bank, history or active kernel while BIST is active
      - Refused: a write is ignored, a read returns 0, and ``STATUS[4]`` is set
-   * - Host write to ``CONTROL`` bypass
-     - All four lanes change on one vector
+   * - Host write to ``CONTROL`` bypass bits
+     - All lanes that the write changes switch on one vector
+   * - Host write to ``CONTROL`` that changes bit 0 and phase bypass bits together
+     - All lanes that the write changes, through either bit, switch on one vector, the one on which bit 0 alone would act. A lane that stays bypassed through the write keeps its bypass on every vector
 
 Resets
 ------

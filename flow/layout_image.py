@@ -172,6 +172,30 @@ if globals().get("spares", "0") not in ("", "0"):
         top.shapes(number_layer).insert(label)
     legend += "; %d spare clusters in red, each framed with its number" % len(clusters)
 
+# MARKED CELLS
+# The cells that a metal-only ECO rewired, listed one a line in a file, are
+# filled in blue and framed, the frame grown to at least 12 pixels.
+marked_color = 0x1040d0
+marked_file = globals().get("marked", "")
+if marked_file:
+    pixel = die.width() / int(width)
+    names = {line.split()[0].replace("\\", "") for line in open(marked_file) if line.strip()}
+    fill_layer = layout.layer(pya.LayerInfo(1006, 0, "marked"))
+    mark_layer = layout.layer(pya.LayerInfo(1007, 0, "marked_frame"))
+    found = set()
+    for instance in top.each_inst():
+        name = str(instance.property(1) or "").replace("\\", "")
+        if name in names:
+            found.add(name)
+            box = instance.bbox()
+            top.shapes(fill_layer).insert(box)
+            frame = box.enlarged(max(0, int(12 * pixel - box.width()) // 2), max(0, int(12 * pixel - box.height()) // 2))
+            top.shapes(mark_layer).insert(pya.Path([frame.p1, pya.Point(frame.left, frame.top), frame.p2,
+                                                    pya.Point(frame.right, frame.bottom), frame.p1], int(2 * pixel)))
+    if found != names:
+        raise SystemExit("marked cells missing from %s: %s" % (def_file, ", ".join(sorted(names - found))))
+    legend += "; %d cells of the ECO framed in blue" % len(found)
+
 # STYLE
 # Cells are filled in light grey, and macro frames and labels come last.
 # Wire cover is half-toned, so that the cells show through it.
@@ -182,6 +206,7 @@ styles += [("%d/0@1" % (1010 + level), color, color, tone, 0) for level, color i
 styles += [("%d/0@1" % (1010 + len(shades)), overflow_color, overflow_color, 0, 0)]
 styles += [("1003/0@1", spare_color, spare_color, 0, 0), ("1004/0@1", spare_color, spare_color, 0, 1),
            ("1005/0@1", spare_color, spare_color, 1, 0)]
+styles += [("1006/0@1", marked_color, marked_color, 0, 0), ("1007/0@1", marked_color, marked_color, 0, 1)]
 styles += [("1001/0@1", 0x202020, 0x202020, 0, 1), ("1002/0@1", 0x202020, 0x202020, 1, 0)]
 for source, fill, frame, dither, line in styles:
     node = pya.LayerPropertiesNode()

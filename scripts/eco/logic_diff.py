@@ -9,6 +9,7 @@ register, top output or block input whose function differs on any pattern is
 listed as changed, with the names that feed its cone. This finds differences
 but proves nothing; equivalence is proved by sign-off."""
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -324,6 +325,8 @@ def main():
     parser.add_argument("--gate", required=True, help="netlist after the change")
     parser.add_argument("--hold", action="append", default=[], help="INPUT=0 or 1 in both")
     parser.add_argument("--map", action="append", default=[], help="GATE_REGISTER=GOLD_REGISTER")
+    parser.add_argument("--ignore", action="append", default=[],
+                        help="glob of names left out, such as unused spare registers or scan ports")
     parser.add_argument("--expect", help="file of the changes that must be found, one name a line")
     arguments = parser.parse_args()
 
@@ -363,11 +366,13 @@ def main():
         elif gold.value(gold.sinks[key]) != gate.value(gate.sinks[key]):
             changes.append(("pin function changed", key, gate.cone(gate.sinks[key])))
 
+    ignored = [change for change in changes if any(fnmatch.fnmatchcase(change[1], glob) for glob in arguments.ignore)]
+    changes = [change for change in changes if change not in ignored]
     for kind, key, leaves in changes:
         feeds = ", ".join(sorted(leaves)) if leaves else "-"
         print(f"{kind:24} {key:40} from {feeds}")
-    print(f"{len(changes)} changes, {len(gold.registers)} and {len(gate.registers)} registers, "
-          f"{PATTERN_BITS} patterns")
+    print(f"{len(changes)} changes, {len(ignored)} left out by --ignore, {len(gold.registers)} and "
+          f"{len(gate.registers)} registers, {PATTERN_BITS} patterns")
     if arguments.expect:
         wanted = {line.split()[0] for line in open(arguments.expect) if line.strip() and not line.startswith("#")}
         found = {key for _, key, _ in changes}

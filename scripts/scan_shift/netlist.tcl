@@ -2,7 +2,43 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
 # Follows a chain from its scan input, through buffers, to each flop's scan
-# data pin and on from the flop's output.
+# data pin and on from the flop's output. A register added by a metal-only
+# ECO is a plain flop behind a scan mux made of spares: a MUX2 whose select
+# is scan_en, or an AOI21 whose A1 is scan_en and an inverter after it.
+proc scan_enable {net} {
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] == "scan_en"}]
+}
+
+proc mux_loads {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if { $pin == "D" && [string match sg13g2_*df* $master] } {
+      lappend flops $inst
+    } elseif { [string match sg13g2_inv_* $master] || [string match sg13g2_xnor2_* $master] } {
+      lappend flops {*}[mux_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $flops
+}
+
 proc scan_loads {net} {
   set flops {}
   foreach iterm [$net getITerms] {
@@ -11,10 +47,15 @@ proc scan_loads {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [[$iterm getMTerm] getName] == "SCD" } {
+    set pin [[$iterm getMTerm] getName]
+    if { $pin == "SCD" } {
       lappend flops $inst
     } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
       lappend flops {*}[scan_loads [[$inst findITerm X] getNet]]
+    } elseif { [string match sg13g2_mux2_* $master] && $pin == "A1" && [scan_enable [[$inst findITerm S] getNet]] } {
+      lappend flops {*}[mux_loads [[$inst findITerm X] getNet]]
+    } elseif { [string match sg13g2_a21oi_* $master] && $pin == "A2" && [scan_enable [[$inst findITerm A1] getNet]] } {
+      lappend flops {*}[mux_loads [[$inst findITerm Y] getNet]]
     }
   }
   return $flops

@@ -130,6 +130,31 @@ def check(args, lines, results):
             target_names.append(instance)
     if not spares:
         raise CheckError("spares", f"no spare cells in {database}")
+
+    # USED SPARES
+    # After a metal-only ECO, a spare whose output drives a net or whose input
+    # left its cluster's tie is in use. It then counts as logic, beside the
+    # other cells, and the checks below judge the spares left.
+    used = {}
+    if args.used:
+        for instance, (inst, cluster, role) in spares.items():
+            if TIE_ROLE.match(role):
+                continue
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if iterm.getMTerm().getSigType() in SUPPLY or net is None:
+                    continue
+                if iterm.getMTerm().getIoType() != "INPUT" or not re.fullmatch(rf"spare_{cluster:02d}_low\d+", net.getName()):
+                    used[instance] = inst
+                    break
+        for instance, inst in used.items():
+            targets.append(centre(inst, dbu))
+            target_names.append(instance)
+        used_counts = {}
+        for inst in used.values():
+            used_counts[inst.getMaster().getName()] = used_counts.get(inst.getMaster().getName(), 0) + 1
+        lines.append(f"{len(used)} spares in use: " + ", ".join(f"{count} {name}" for name, count in sorted(used_counts.items())))
+        lines.append("in use: " + ", ".join(sorted(used)))
     lines.append(f"{len(block.getInsts())} instances, {len(targets)} standard cells with a signal output, "
                  f"{len(diodes)} antenna diodes")
 
@@ -157,10 +182,13 @@ def check(args, lines, results):
         keepout += max(width, 0) * max(height, 0) / dbu / dbu
     free = core.dx() * core.dy() / dbu / dbu - keepout
     share = 100.0 * spare_area / cell_area
+    used_area = sum(masters[inst.getMaster().getName()][2] for inst in used.values())
     lines += ["",
               f"standard-cell area {cell_area:.1f} um2, fill and decap aside",
               f"antenna diodes {diode_area:.1f} um2 in {len(diodes)} cells, within the standard-cell area",
-              f"spare area {spare_area:.1f} um2, {share:.2f}% of the standard-cell area",
+              f"spare area {spare_area:.1f} um2, {share:.2f}% of the standard-cell area"
+              + (f", of which {used_area:.1f} um2 in use and {100.0 * (spare_area - used_area) / cell_area:.2f}% free"
+                 if used else ""),
               f"core less macros with their halos {free:.1f} um2",
               f"utilization {100.0 * cell_area / free:.2f}% with the spares, "
               f"{100.0 * (cell_area - spare_area) / free:.2f}% without"]
@@ -169,13 +197,14 @@ def check(args, lines, results):
     points = numpy.array(targets).reshape(-1, 2)
     diode_points = numpy.array(diodes).reshape(-1, 2)
     kinds = {}
-    for inst, _, role in spares.values():
+    for instance, (inst, _, role) in spares.items():
         name = inst.getMaster().getName()
-        if TIE_ROLE.match(role):
+        if TIE_ROLE.match(role) or instance in used:
             continue
         kind = "flops" if fnmatch.fnmatch(name, FLOP_MASTERS) else name
         kinds.setdefault(kind, []).append(centre(inst, dbu))
-    lines += ["", f"largest distance to the nearest spare of each kind, centre to centre, limit {REACH:.0f} um",
+    lines += ["", f"largest distance to the nearest {'free ' if used else ''}spare of each kind, centre to centre, "
+              f"limit {REACH:.0f} um",
               f"{'kind':<18} {'spares':>6} {'um':>7}  {'farthest cell':<40} {'at (um)':<18} {'diodes (um)':>11}"]
     reaches = []
     for kind in sorted(kinds, key=lambda kind: (kind != "flops", kind)):
@@ -227,6 +256,8 @@ def check(args, lines, results):
     open_inputs, foreign, driven, flop_pins, ties = [], [], [], [], []
     tie_nets = {}
     for instance, (inst, cluster, role) in sorted(spares.items()):
+        if instance in used:
+            continue
         flop = fnmatch.fnmatch(inst.getMaster().getName(), FLOP_MASTERS)
         for iterm in inst.getITerms():
             mterm = iterm.getMTerm()
@@ -260,7 +291,8 @@ def check(args, lines, results):
         if len(loads) > TIE_FANOUT or strangers or not net.isDoNotTouch():
             ties.append(f"{name} with {len(loads)} loads" + (f", {listed(strangers, 3)} outside the cluster" if strangers else "")
                         + ("" if net.isDoNotTouch() else ", not dont_touch"))
-    flops = sum(1 for inst, _, _ in spares.values() if fnmatch.fnmatch(inst.getMaster().getName(), FLOP_MASTERS))
+    flops = sum(1 for instance, (inst, _, _) in spares.items()
+                if instance not in used and fnmatch.fnmatch(inst.getMaster().getName(), FLOP_MASTERS))
     result("inputs", not open_inputs and not foreign,
            listed([pin + " open" for pin in open_inputs] + [pin + ", not on a tie of its own cluster" for pin in foreign])
            if open_inputs or foreign else "every spare input on a net driven only by a tie cell of its own cluster")
@@ -284,6 +316,7 @@ def main():
     parser.add_argument("--level", choices=("ftic_phase", "frome_tic"), required=True)
     parser.add_argument("--db", required=True, help="the level's final database")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", action="store_true", help="spares taken by a metal-only ECO are counted apart")
     args = parser.parse_args()
 
     out = Path(args.out)
