@@ -306,7 +306,7 @@ image-top:
 # CI
 SIGNOFF = signoff run -j 6
 
-ci: ci-function ci-flow ci-early check-reset-x check-reset-x-bad check-survivors
+ci: ci-function ci-flow ci-early check-reset-x check-reset-x-bad check-survivors eco-function
 
 ci-function:
 	python3 model/ftic_model.py --selftest

@@ -42,6 +42,12 @@ eco-diff: eco-synth synth-top abstract-phase
 # the flow's own final, extraction and GDS stages in a folder of its own.
 METAL_ECO_TOP_DIR = build/metal_eco/frome_tic
 METAL_ECO_TOP_CHANGE ?= flow/frome_tic/metal_eco_change.tcl
+# The south band is full on Metal3, where a long run cut from its driver
+# until a higher layer joins them puts the gate over the antenna ratio. The
+# rerouted nets therefore take their long runs on Metal5, and a net still
+# over the ratio is routed once more with Metal3 and Metal4 closed to it.
+METAL_ECO_TOP_LAYERS = Metal3 0.9
+METAL_ECO_TOP_ANTENNA_LAYERS = Metal3 0.99 Metal4 0.99
 METAL_ECO_TOP_INPUTS = $(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef $(TOP_SDC) \
 	$(PHASE_DIR)/abstract_slow.stamp $(PHASE_DIR)/abstract_fast.stamp
 
@@ -52,6 +58,7 @@ metal-eco-top: eco-diff gds-top
 	CHANGE_FILE=$(METAL_ECO_TOP_CHANGE) \
 	$(STAGE) $(METAL_ECO_TOP_DIR) eco $(METAL_ECO_TOP_DIR)/eco.odb $(METAL_ECO_TOP_INPUTS) $(METAL_ECO_TOP_CHANGE) \
 		flow/metal_eco.tcl flow/frome_tic/settings.tcl $(COMMON) -- \
+		env ECO_LAYER_ADJUSTMENTS="$(METAL_ECO_TOP_LAYERS)" ECO_ANTENNA_ADJUSTMENTS="$(METAL_ECO_TOP_ANTENNA_LAYERS)" \
 		$(OPENROAD) flow/metal_eco.tcl
 	LEVEL_DIR=$(METAL_ECO_TOP_DIR) \
 	$(STAGE) $(METAL_ECO_TOP_DIR) final $(METAL_ECO_TOP_DIR)/final.odb $(METAL_ECO_TOP_DIR)/eco.stamp \
@@ -118,3 +125,12 @@ ECO_CHECK_VARS = CHECKS_DIR=build/checks/phase_bypass CHECK_TOP_DB=$(METAL_ECO_T
 eco-checks-top:
 	@$(MAKE) -k --no-print-directory -f checks.mk $(ECO_CHECK_VARS) check-scan-shift check-reset-x \
 		check-antenna-strict check-spares flat-timing clock-tree-report
+
+# FUNCTION OF THE PATCHED RTL
+# The ECO's bench, coverage and mutants, and the four-state reset check on the
+# patched copies, in CI as for the frozen design.
+.PHONY: eco-function
+eco-function: eco-source
+	$(SIGNOFF) signoff/frome_tic.phase_bypass.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci_frome_tic_phase_bypass
+	@$(MAKE) --no-print-directory -f checks.mk check-reset-x CHECKS_DIR=build/checks/phase_bypass RESET_X_DESIGN=$(ECO_DESIGN)

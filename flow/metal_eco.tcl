@@ -148,6 +148,14 @@ note [format "start %s, setup %s ns, hold %s ns (worst of slow and fast, %s)" $s
 set antennas_before [check_antennas -report_file $reports/metal_eco_antennas_start.txt]
 
 # CHANGE
+# ECO_LAYER_ADJUSTMENTS (layer and adjustment pairs) steers the nets that the
+# change reroutes away from a layer, since the routed nets keep their wires.
+if { [info exists ::env(ECO_LAYER_ADJUSTMENTS)] && $::env(ECO_LAYER_ADJUSTMENTS) != "" } {
+  foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  note "layer adjustments for the rerouted nets: $::env(ECO_LAYER_ADJUSTMENTS)"
+}
 global_route -start_incremental
 note "change file $::env(CHANGE_FILE)"
 source $::env(CHANGE_FILE)
@@ -254,33 +262,75 @@ foreach name $touched {
 note "wires destroyed: $destroyed nets"
 global_route -end_incremental
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/metal_eco_drc.rpt -verbose 1
-if { ![design_is_routed] } {
-  error "unrouted nets remain"
-}
-set violations 0
-if { [file exists $reports/metal_eco_drc.rpt] } {
-  set channel [open $reports/metal_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
-note "routing violations left: $violations"
-
-# ANTENNAS
-# repair_antennas would place diodes, which is a change of the base layers,
-# so a new violation stops the ECO here for a decision.
-set antennas_after [check_antennas -report_file $reports/metal_eco_antennas.txt]
-set violating {}
-foreach name $touched {
-  if { [$block findNet $name] != "NULL" && [check_antennas -net $name] > 0 } {
-    lappend violating $name
+# ROUTING AND ANTENNAS
+# repair_antennas would place diodes, which is a change of the base layers.
+# A touched net over the antenna ratio is routed again instead, with
+# ECO_ANTENNA_ADJUSTMENTS moving its long runs off the layers where its gate
+# side was cut from the driver. A violation left after that stops the ECO
+# for a decision, with the routed database kept for inspection.
+# The router's third pass works in tiles as large as a net's guides, which
+# across the strip's long nets took over ten minutes without an end. Each
+# call therefore stops after the second pass, and the next call starts again
+# on what is left.
+proc route_and_count {reports} {
+  for {set call 1} {$call <= 4} {incr call} {
+    detailed_route -output_drc $reports/metal_eco_drc.rpt -verbose 1 -droute_end_iter 2
+    if { ![design_is_routed] } {
+      error "unrouted nets remain"
+    }
+    set violations 0
+    if { [file exists $reports/metal_eco_drc.rpt] } {
+      set channel [open $reports/metal_eco_drc.rpt]
+      set violations [regexp -all -line {^\s*violation type} [read $channel]]
+      close $channel
+    }
+    note "detailed route call $call: $violations violations left"
+    if { $violations == 0 } {
+      break
+    }
   }
+  return $violations
 }
+
+proc antenna_nets {names} {
+  set found {}
+  foreach name $names {
+    if { [[ord::get_db_block] findNet $name] != "NULL" && [check_antennas -net $name] > 0 } {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+set violations [route_and_count $reports]
+set violating [antenna_nets $touched]
+note "routing violations left: $violations, touched nets over the antenna ratio: [llength $violating]"
+if { $violations > 0 } {
+  error "$violations routing violations left"
+}
+for {set round 1} {$round <= 3 && $violating != {}
+     && [info exists ::env(ECO_ANTENNA_ADJUSTMENTS)] && $::env(ECO_ANTENNA_ADJUSTMENTS) != ""} {incr round} {
+  global_route -start_incremental
+  foreach {layer adjustment} $::env(ECO_ANTENNA_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  foreach name $violating {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  set violations [route_and_count $reports]
+  note "antenna round $round: [join $violating {, }] routed again with $::env(ECO_ANTENNA_ADJUSTMENTS),\
+    $violations routing violations left"
+  set violating [antenna_nets $touched]
+}
+if { $violations > 0 } {
+  error "$violations routing violations left after the antenna rounds"
+}
+set antennas_after [check_antennas -verbose -report_file $reports/metal_eco_antennas.txt]
 note "antenna violations: $antennas_before nets at the start, $antennas_after after"
 if { $violating != {} || $antennas_after > $antennas_before } {
-  error "antenna violations after the change on [join $violating {, }] ($antennas_after nets, $antennas_before at the start);\
-    a repair would add diodes, which is no metal-only change"
+  write_db $::env(LEVEL_DIR)/eco_failed.odb
+  error "antenna violations after the change on [join $violating {, }] ($antennas_after nets, $antennas_before at the start)"
 }
 
 # WATCHED PINS

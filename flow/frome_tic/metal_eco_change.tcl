@@ -170,36 +170,56 @@ set scan_source "port scan_en"
 note "CONTROL write hold [$control_hold getName], read decode [$control_decode getName], reset from $reset_source"
 
 # PLAN
-# role  kind  anchor  (register roles first, then logic near each register)
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+set hold_driver [[driver_of $control_hold] getInst]
+set decode_driver [[driver_of $control_decode] getInst]
+foreach phase $phases {
+  set bit [expr {4 + $phase}]
+  set read_register($phase) [inst_named "read_data\[$bit\]\$_DFF_PN0_"]
+  set read_driver($phase) [[driver_of [net_at $read_register($phase) D]] getInst]
+  set data_register($phase) [inst_named "host_data\[$bit\]\$_DFF_PN0_"]
+}
+
+# Each role has a kind and a place, the centre of the existing cells that it
+# joins, so that its spare comes from the cluster nearest to them.
 set plan {}
 foreach phase $phases {
-  lappend plan [list phase_bypass$phase flop control]
-}
-foreach phase {0 1 2} {
-  lappend plan [list bypass$phase flop bypass_register]
-}
-foreach phase $phases {
-  lappend plan [list hold_mux$phase mux phase_bypass$phase]
-  lappend plan [list scan_mux$phase mux phase_bypass$phase]
+  set place [centroid [list $data_register($phase) $hold_driver $read_register($phase) $control]]
+  lappend plan [list phase_bypass$phase flop $place]
+  lappend plan [list hold_mux$phase mux $place]
+  lappend plan [list scan_mux$phase mux $place]
 }
 # The scan mux of a bypass register is built with its OR, from two NOR2, an
 # AOI21 and an inverter, since the east end has too few muxes.
+set place [centroid [list $control $bypass_register]]
 foreach phase {0 1 2} {
-  lappend plan [list bypass_or$phase nor bypass$phase]
-  lappend plan [list bypass_pass$phase nor bypass$phase]
-  lappend plan [list bypass_scan$phase aoi bypass$phase]
-  lappend plan [list bypass_out$phase inverter bypass$phase]
+  lappend plan [list bypass$phase flop $place]
+  lappend plan [list bypass_or$phase nor $place]
+  lappend plan [list bypass_pass$phase nor $place]
+  lappend plan [list bypass_scan$phase aoi $place]
+  lappend plan [list bypass_out$phase inverter $place]
 }
-lappend plan [list bypass_or3 nor bypass_register]
-lappend plan [list bypass_out3 inverter bypass_register]
+lappend plan [list bypass_or3 nor $place]
+lappend plan [list bypass_out3 inverter $place]
 foreach phase {1 2} {
-  lappend plan [list bypass_drive$phase buf bypass$phase]
+  lappend plan [list bypass_drive$phase buf [centre $bypass_register]]
 }
-lappend plan [list read_select_n nand read_data4]
-lappend plan [list read_select nor read_data4]
+set place [centroid [list $decode_driver $decode_state $command_write {*}[lmap phase $phases {set read_register($phase)}]]]
+lappend plan [list read_select_n nand $place]
+lappend plan [list read_select nor $place]
 foreach phase $phases {
-  lappend plan [list read_or$phase aoi read_data[expr {4 + $phase}]]
-  lappend plan [list read_out$phase inverter read_data[expr {4 + $phase}]]
+  set place [centroid [list $read_register($phase) $read_driver($phase)]]
+  lappend plan [list read_or$phase aoi $place]
+  lappend plan [list read_out$phase inverter $place]
 }
 
 # An XNOR2 whose B input stays tied low serves as an inverter.
@@ -207,12 +227,7 @@ set kind_masters {
   flop {sg13g2_dfrbpq_1} mux {sg13g2_mux2_1} nor {sg13g2_nor2_1} nand {sg13g2_nand2_1}
   aoi {sg13g2_a21oi_1} inverter {sg13g2_inv_1 sg13g2_xnor2_1} buf {sg13g2_buf_4}
 }
-
-set anchor(control) [centre $control]
-set anchor(bypass_register) [centre $bypass_register]
-foreach bit {4 5 6 7} {
-  set anchor(read_data$bit) [centre [inst_named "read_data\[$bit\]\$_DFF_PN0_"]]
-}
+set control_place [centre $control]
 
 # COUNT
 set free {}
@@ -227,7 +242,7 @@ foreach {kind masters} $kind_masters {
   set needed [llength [lsearch -all -index 1 $plan $kind]]
   set near 0
   foreach inst $free {
-    if { [[$inst getMaster] getName] in $masters && [distance [centre $inst] $anchor(control)] <= [dbu $reach] } {
+    if { [[$inst getMaster] getName] in $masters && [distance [centre $inst] $control_place] <= [dbu $reach] } {
       incr near
     }
   }
@@ -241,39 +256,44 @@ if { $short != {} } {
 }
 
 # CHOICE
-# Kind by kind, registers first, the closest pair of a role and a free spare
-# is taken until every role of the kind has its spare. A logic role sits
-# beside the register or cell it serves, so it is placed once that is chosen.
+# Over all roles, the closest pair of a role and a free spare of its kind is
+# taken until every role has its spare. The read-back goes first, since its
+# select reaches every bit and so is the longest of the new nets.
 set taken {}
-note "spares chosen:"
-foreach kind [dict keys $kind_masters] {
-  set roles [lmap entry $plan {expr {[lindex $entry 1] == $kind ? $entry : [continue]}}]
-  while { $roles != {} } {
-    set best {}
-    foreach entry $roles {
-      lassign $entry role - anchor_name
-      foreach inst $free {
-        if { [dict exists $taken [$inst getName]] || [[$inst getMaster] getName] ni [dict get $kind_masters $kind] } {
-          continue
-        }
-        set here [distance [centre $inst] $anchor($anchor_name)]
-        if { $best == {} || $here < [lindex $best 0] } {
-          set best [list $here $entry $inst]
-        }
+foreach roles [list [lmap entry $plan {expr {[string match {read_*} [lindex $entry 0]] ? $entry : [continue]}}] \
+                    [lmap entry $plan {expr {[string match {read_*} [lindex $entry 0]] ? [continue] : $entry}}]] {
+while { $roles != {} } {
+  set best {}
+  foreach entry $roles {
+    lassign $entry role kind place
+    foreach inst $free {
+      if { [dict exists $taken [$inst getName]] || [[$inst getMaster] getName] ni [dict get $kind_masters $kind] } {
+        continue
+      }
+      set here [distance [centre $inst] $place]
+      if { $best == {} || $here < [lindex $best 0] } {
+        set best [list $here $entry $inst]
       }
     }
-    if { $best == {} } {
-      error "no free spare of kind $kind for [lindex $roles 0 0]"
-    }
-    lassign $best here entry inst
-    lassign $entry role - anchor_name
-    dict set taken [$inst getName] $role
-    set cell($role) $inst
-    set anchor($role) [centre $inst]
-    set roles [lsearch -all -inline -not -exact $roles $entry]
-    note [format "  %-15s %-16s %-16s %-18s %7.1f um from %s" $role [$inst getName] [[$inst getMaster] getName] \
-      [place_text $inst] [microns $here] $anchor_name]
   }
+  if { $best == {} } {
+    error "no free spare for [lindex $roles 0 0]"
+  }
+  lassign $best here entry inst
+  set role [lindex $entry 0]
+  dict set taken [$inst getName] $role
+  set cell($role) $inst
+  set anchor($role) [centre $inst]
+  set distance_to($role) $here
+  set roles [lsearch -all -inline -not -exact $roles $entry]
+}
+}
+note "spares chosen, with the distance from the cells that each joins:"
+foreach entry $plan {
+  set role [lindex $entry 0]
+  set inst $cell($role)
+  note [format "  %-15s %-16s %-16s %-18s %7.1f um" $role [$inst getName] [[$inst getMaster] getName] \
+    [place_text $inst] [microns $distance_to($role)]]
 }
 
 proc pin {role name} {
@@ -362,7 +382,7 @@ foreach phase {0 1 2} {
   reconnect [pin bypass_pass$phase B] $none
   reconnect [output_pin bypass_pass$phase] $pass
   set inverted [new_net eco_next_n_$role]
-  reconnect [pin bypass_scan$phase A1] $enable
+  reconnect [pin bypass_scan$phase A1] [nearest_leaf $scan_source SCE $anchor(bypass_scan$phase) "scan_en"]
   reconnect [pin bypass_scan$phase B1] $pass
   reconnect [output_pin bypass_scan$phase] $inverted
   set next [new_net eco_next_$role]
