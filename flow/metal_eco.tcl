@@ -268,26 +268,23 @@ global_route -end_incremental
 # ECO_ANTENNA_ADJUSTMENTS moving its long runs off the layers where its gate
 # side was cut from the driver. A violation left after that stops the ECO
 # for a decision, with the routed database kept for inspection.
-# The router's third pass works in tiles as large as a net's guides, which
-# across the strip's long nets took over ten minutes without an end. Each
-# call therefore stops after the second pass, and the next call starts again
-# on what is left.
+# ECO_ROUTE_SEED sets the detailed router's seed, which orders its rip-up
+# and reroute. Some orders leave its third pass on one thread in a tile as
+# large as a long net's guides for over ten minutes.
 proc route_and_count {reports} {
-  for {set call 1} {$call <= 4} {incr call} {
-    detailed_route -output_drc $reports/metal_eco_drc.rpt -verbose 1 -droute_end_iter 2
-    if { ![design_is_routed] } {
-      error "unrouted nets remain"
-    }
-    set violations 0
-    if { [file exists $reports/metal_eco_drc.rpt] } {
-      set channel [open $reports/metal_eco_drc.rpt]
-      set violations [regexp -all -line {^\s*violation type} [read $channel]]
-      close $channel
-    }
-    note "detailed route call $call: $violations violations left"
-    if { $violations == 0 } {
-      break
-    }
+  set options [list -output_drc $reports/metal_eco_drc.rpt -verbose 1]
+  if { [info exists ::env(ECO_ROUTE_SEED)] && $::env(ECO_ROUTE_SEED) != "" } {
+    lappend options -or_seed $::env(ECO_ROUTE_SEED)
+  }
+  detailed_route {*}$options
+  if { ![design_is_routed] } {
+    error "unrouted nets remain"
+  }
+  set violations 0
+  if { [file exists $reports/metal_eco_drc.rpt] } {
+    set channel [open $reports/metal_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
   }
   return $violations
 }

@@ -54,3 +54,31 @@ foreach row $rows {
 }
 close $report
 puts [exec cat $out/reports/metal_eco_timing.txt]
+
+# NEW REGISTERS
+# Clock arrival at each register that the change file took, read as the
+# capture clock's network delay of the worst path into its D pin.
+set registers $out/reports/metal_eco_registers.txt
+if { [file exists $registers] } {
+  set channel [open $registers]
+  set rows [split [string trim [read $channel]] "\n"]
+  close $channel
+  set report [open $out/reports/metal_eco_clocks.txt w]
+  puts $report [format "%-18s %-28s %10s %10s %10s" register "patched RTL name" "slow (ns)" "fast (ns)" "setup (ns)"]
+  foreach row $rows {
+    lassign $row inst name
+    set pin [get_pins [string map {[ \\[ ] \\]} $inst]/D]
+    set arrivals {}
+    foreach corner {slow fast} {
+      sta::redirect_string_begin
+      report_checks -to $pin -corner $corner -path_delay max -format full
+      set text [sta::redirect_string_end]
+      set found [regexp -all -inline -line {^\s*(\S+)\s+\S+\s+clock network delay \(propagated\)} $text]
+      set capture [lindex $found end]
+      lappend arrivals [expr {$capture == "" ? "none" : [format %.3f $capture]}]
+    }
+    puts $report [format "%-18s %-28s %10s %10s %10s" $inst $name {*}$arrivals [slack_text [get_property $pin slack_max]]]
+  }
+  close $report
+  puts [exec cat $out/reports/metal_eco_clocks.txt]
+}

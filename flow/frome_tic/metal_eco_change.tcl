@@ -5,6 +5,8 @@
 # Every spare is the nearest free one of its kind to the logic it joins.
 set reach 1000.0                   ;# um from the CONTROL register, for the count of spares
 set phases {0 1 2 3}
+# ECO_SCAN=0 leaves the seven registers out of the chains, with no scan mux.
+set scan_registers [expr {![info exists ::env(ECO_SCAN)] || $::env(ECO_SCAN) != 0}]
 
 # The database keeps a bus bit's brackets escaped in register names.
 proc inst_named {name} {
@@ -189,38 +191,40 @@ foreach phase $phases {
   set data_register($phase) [inst_named "host_data\[$bit\]\$_DFF_PN0_"]
 }
 
-# Each role has a kind and a place, the centre of the existing cells that it
-# joins, so that its spare comes from the cluster nearest to them.
+# The plan is a list of steps, each a list of roles with a kind and a place.
+# A place is a point, the centre of the existing cells that the role joins,
+# or the name of a role chosen in an earlier step, so that a register sits
+# beside the gate that drives its D pin and a buffer beside its driver. The
+# hold and read-select nets gain a buffer each, since their drivers are
+# single-strength gates and the new loads lie hundreds of um away.
 set plan {}
-foreach phase $phases {
-  set place [centroid [list $data_register($phase) $hold_driver $read_register($phase) $control]]
-  lappend plan [list phase_bypass$phase flop $place]
-  lappend plan [list hold_mux$phase mux $place]
-  lappend plan [list scan_mux$phase mux $place]
+lappend plan [list [list hold_buffer buf [centre $hold_driver]]]
+lappend plan [list [list read_select_n nand [centre $decode_driver]]]
+lappend plan [list [list read_select nor read_select_n]]
+lappend plan [list [list read_buffer buf read_select]]
+lappend plan [lmap phase $phases {list read_or$phase aoi [centroid [list $read_register($phase) $read_driver($phase)]]}]
+lappend plan [lmap phase $phases {list read_out$phase inverter [centre $read_register($phase)]}]
+lappend plan [lmap phase $phases {list hold_mux$phase mux [centroid [list $data_register($phase) $hold_driver]]}]
+if { $scan_registers } {
+  lappend plan [lmap phase $phases {list scan_mux$phase mux hold_mux$phase}]
+  lappend plan [lmap phase $phases {list phase_bypass$phase flop scan_mux$phase}]
+} else {
+  lappend plan [lmap phase $phases {list phase_bypass$phase flop hold_mux$phase}]
 }
 # The scan mux of a bypass register is built with its OR, from two NOR2, an
 # AOI21 and an inverter, since the east end has too few muxes.
 set place [centroid [list $control $bypass_register]]
-foreach phase {0 1 2} {
-  lappend plan [list bypass$phase flop $place]
-  lappend plan [list bypass_or$phase nor $place]
-  lappend plan [list bypass_pass$phase nor $place]
-  lappend plan [list bypass_scan$phase aoi $place]
-  lappend plan [list bypass_out$phase inverter $place]
+lappend plan [lmap phase $phases {list bypass_or$phase nor $place}]
+if { $scan_registers } {
+  lappend plan [lmap phase {0 1 2} {list bypass_pass$phase nor bypass_or$phase}]
+  lappend plan [lmap phase {0 1 2} {list bypass_scan$phase aoi bypass_pass$phase}]
+  lappend plan [lmap phase {0 1 2} {list bypass$phase flop bypass_scan$phase}]
+} else {
+  lappend plan [lmap phase {0 1 2} {list bypass$phase flop bypass_or$phase}]
 }
-lappend plan [list bypass_or3 nor $place]
-lappend plan [list bypass_out3 inverter $place]
-foreach phase {1 2} {
-  lappend plan [list bypass_drive$phase buf [centre $bypass_register]]
-}
-set place [centroid [list $decode_driver $decode_state $command_write {*}[lmap phase $phases {set read_register($phase)}]]]
-lappend plan [list read_select_n nand $place]
-lappend plan [list read_select nor $place]
-foreach phase $phases {
-  set place [centroid [list $read_register($phase) $read_driver($phase)]]
-  lappend plan [list read_or$phase aoi $place]
-  lappend plan [list read_out$phase inverter $place]
-}
+lappend plan [lmap phase {0 1 2} {list bypass_out$phase inverter bypass$phase}]
+lappend plan [list [list bypass_out3 inverter [centre $bypass_register]]]
+lappend plan [lmap phase {1 2} {list bypass_drive$phase buf bypass$phase}]
 
 # An XNOR2 whose B input stays tied low serves as an inverter.
 set kind_masters {
@@ -239,7 +243,7 @@ foreach inst [spare_insts] {
 note "spares needed by kind against those free within $reach um of the CONTROL register:"
 set short {}
 foreach {kind masters} $kind_masters {
-  set needed [llength [lsearch -all -index 1 $plan $kind]]
+  set needed [llength [lsearch -all -index 1 [concat {*}$plan] $kind]]
   set near 0
   foreach inst $free {
     if { [[$inst getMaster] getName] in $masters && [distance [centre $inst] $control_place] <= [dbu $reach] } {
@@ -256,40 +260,42 @@ if { $short != {} } {
 }
 
 # CHOICE
-# Over all roles, the closest pair of a role and a free spare of its kind is
-# taken until every role has its spare. The read-back goes first, since its
-# select reaches every bit and so is the longest of the new nets.
+# Step by step, the closest pair of a role and a free spare of its kind is
+# taken until every role of the step has its spare.
 set taken {}
-foreach roles [list [lmap entry $plan {expr {[string match {read_*} [lindex $entry 0]] ? $entry : [continue]}}] \
-                    [lmap entry $plan {expr {[string match {read_*} [lindex $entry 0]] ? [continue] : $entry}}]] {
-while { $roles != {} } {
-  set best {}
-  foreach entry $roles {
-    lassign $entry role kind place
-    foreach inst $free {
-      if { [dict exists $taken [$inst getName]] || [[$inst getMaster] getName] ni [dict get $kind_masters $kind] } {
-        continue
+foreach step $plan {
+  set roles $step
+  while { $roles != {} } {
+    set best {}
+    foreach entry $roles {
+      lassign $entry role kind place
+      if { [llength $place] == 1 } {
+        set place $anchor($place)
       }
-      set here [distance [centre $inst] $place]
-      if { $best == {} || $here < [lindex $best 0] } {
-        set best [list $here $entry $inst]
+      foreach inst $free {
+        if { [dict exists $taken [$inst getName]] || [[$inst getMaster] getName] ni [dict get $kind_masters $kind] } {
+          continue
+        }
+        set here [distance [centre $inst] $place]
+        if { $best == {} || $here < [lindex $best 0] } {
+          set best [list $here $entry $inst]
+        }
       }
     }
+    if { $best == {} } {
+      error "no free spare for [lindex $roles 0 0]"
+    }
+    lassign $best here entry inst
+    set role [lindex $entry 0]
+    dict set taken [$inst getName] $role
+    set cell($role) $inst
+    set anchor($role) [centre $inst]
+    set distance_to($role) $here
+    set roles [lsearch -all -inline -not -exact $roles $entry]
   }
-  if { $best == {} } {
-    error "no free spare for [lindex $roles 0 0]"
-  }
-  lassign $best here entry inst
-  set role [lindex $entry 0]
-  dict set taken [$inst getName] $role
-  set cell($role) $inst
-  set anchor($role) [centre $inst]
-  set distance_to($role) $here
-  set roles [lsearch -all -inline -not -exact $roles $entry]
-}
 }
 note "spares chosen, with the distance from the cells that each joins:"
-foreach entry $plan {
+foreach entry [concat {*}$plan] {
   set role [lindex $entry 0]
   set inst $cell($role)
   note [format "  %-15s %-16s %-16s %-18s %7.1f um" $role [$inst getName] [[$inst getMaster] getName] \
@@ -353,18 +359,25 @@ puts $channel "[$bypass_register getName] bypass\[3\]\$_DFF_PN0_"
 close $channel
 
 # PHASE BYPASS BITS
+set hold_copy [new_net eco_hold]
+reconnect [input_pin hold_buffer] $control_hold
+reconnect [output_pin hold_buffer] $hold_copy
 foreach phase $phases {
   set role phase_bypass$phase
   set held [new_net eco_hold$phase]
-  reconnect [pin hold_mux$phase S] $control_hold
+  reconnect [pin hold_mux$phase S] $hold_copy
   reconnect [pin hold_mux$phase A0] $write_data($phase)
   reconnect [pin hold_mux$phase A1] $q($role)
   reconnect [output_pin hold_mux$phase] $held
-  set next [new_net eco_next_${role}]
-  reconnect [pin scan_mux$phase S] [nearest_leaf $scan_source SCE $anchor(scan_mux$phase) "scan_en"]
-  reconnect [pin scan_mux$phase A0] $held
-  reconnect [output_pin scan_mux$phase] $next
-  reconnect [pin $role D] $next
+  if { $scan_registers } {
+    set next [new_net eco_next_${role}]
+    reconnect [pin scan_mux$phase S] [nearest_leaf $scan_source SCE $anchor(scan_mux$phase) "scan_en"]
+    reconnect [pin scan_mux$phase A0] $held
+    reconnect [output_pin scan_mux$phase] $next
+    reconnect [pin $role D] $next
+  } else {
+    reconnect [pin $role D] $held
+  }
 }
 
 # BYPASS REGISTERS
@@ -376,17 +389,21 @@ foreach phase {0 1 2} {
   reconnect [pin bypass_or$phase A] $bypass_enable
   reconnect [pin bypass_or$phase B] $q(phase_bypass$phase)
   reconnect [output_pin bypass_or$phase] $none
-  set enable [nearest_leaf $scan_source SCE $anchor(bypass_pass$phase) "scan_en"]
-  set pass [new_net eco_pass$phase]
-  reconnect [pin bypass_pass$phase A] $enable
-  reconnect [pin bypass_pass$phase B] $none
-  reconnect [output_pin bypass_pass$phase] $pass
-  set inverted [new_net eco_next_n_$role]
-  reconnect [pin bypass_scan$phase A1] [nearest_leaf $scan_source SCE $anchor(bypass_scan$phase) "scan_en"]
-  reconnect [pin bypass_scan$phase B1] $pass
-  reconnect [output_pin bypass_scan$phase] $inverted
   set next [new_net eco_next_$role]
-  reconnect [input_pin bypass_out$phase] $inverted
+  if { $scan_registers } {
+    set enable [nearest_leaf $scan_source SCE $anchor(bypass_pass$phase) "scan_en"]
+    set pass [new_net eco_pass$phase]
+    reconnect [pin bypass_pass$phase A] $enable
+    reconnect [pin bypass_pass$phase B] $none
+    reconnect [output_pin bypass_pass$phase] $pass
+    set inverted [new_net eco_next_n_$role]
+    reconnect [pin bypass_scan$phase A1] [nearest_leaf $scan_source SCE $anchor(bypass_scan$phase) "scan_en"]
+    reconnect [pin bypass_scan$phase B1] $pass
+    reconnect [output_pin bypass_scan$phase] $inverted
+    reconnect [input_pin bypass_out$phase] $inverted
+  } else {
+    reconnect [input_pin bypass_out$phase] $none
+  }
   reconnect [output_pin bypass_out$phase] $next
   reconnect [pin $role D] $next
 }
@@ -446,10 +463,13 @@ set select_n [new_net eco_read_select_n]
 reconnect [pin read_select_n A] $control_decode
 reconnect [pin read_select_n B] [net_at $decode_state Q]
 reconnect [output_pin read_select_n] $select_n
-set select [new_net eco_read_select]
+set select_out [new_net eco_read_select]
 reconnect [pin read_select A] $select_n
 reconnect [pin read_select B] [net_at $command_write Q]
-reconnect [output_pin read_select] $select
+reconnect [output_pin read_select] $select_out
+set select [new_net eco_read_select_copy]
+reconnect [input_pin read_buffer] $select_out
+reconnect [output_pin read_buffer] $select
 foreach phase $phases {
   set bit [expr {4 + $phase}]
   set register [inst_named "read_data\[$bit\]\$_DFF_PN0_"]
@@ -467,6 +487,10 @@ foreach phase $phases {
 
 # SCAN CHAIN 4
 # bypass -> phase_bypass0..3 -> bypass0..2 -> the bypass register's old successor
+if { !$scan_registers } {
+  note "chain 4 unchanged: the seven new registers are outside the scan chains"
+  return
+}
 set successor {}
 foreach iterm [$old_bypass getITerms] {
   if { [[$iterm getMTerm] getName] == "SCD" } {

@@ -78,6 +78,7 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 in control logi
 | `constraints/` | SDC for each level and mode |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, with a checkpoint after each |
 | `scripts/`, `checks.mk`, `handoff.mk`, `metal_eco.mk` | Floorplan and scan target check, scan shift simulation, four-state reset simulation, strict antenna check, spare-cell check, flat timing, clock insertion and skew, bus report, hand-off views and spare lists, the layer RC fit, the metal-only ECO variant |
+| `eco/`, `eco.mk` | The per-phase bypass ECO: the patch to the frozen RTL, model and bench, the expected logic difference, and the targets that patch copies, synthesise them, compare the netlists and apply the change to the top's database |
 | `signoff/`, `designs/` | Sign-off configuration of each level, its variant with the kit's extra DRC rules, and the pending list |
 | `runs/` | Run table, run records, sign-off figures (`signoff.csv`, written by `signoff run --record`) and layout pictures |
 
@@ -89,10 +90,12 @@ The project needs the installed EDA tools (Yosys with its built-in slang reader,
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's self-test, sign-off of design, bench, coverage and mutants on both levels, the partition flow through placement with the floorplan checks, the early sign-off of both levels, and the survivors' directed runs and proof |
-| `make signoff` | Both levels from RTL to GDS, the full sign-off of each, and the own checks (floorplan, scan shift, four-state reset, strict antennas, flat timing, clock insertion and skew, each with its bad input). A closing run adds `SIGNOFF_RECORD=--record` to renew runs/signoff.csv |
+| `make ci` | The test command: the model's self-test, sign-off of design, bench, coverage and mutants on both levels and on the patched RTL of the ECO, the partition flow through placement with the floorplan checks, the early sign-off of both levels, the survivors' directed runs and proof, and the four-state reset check on both RTL versions |
+| `make signoff` | Both levels from RTL to GDS, the full sign-off of each, and the own checks (floorplan, scan shift, four-state reset, strict antennas, flat timing, clock insertion and skew, each with its bad input), then the per-phase bypass ECO on the top, its full sign-off and the own checks on the ECO'd top. A closing run adds `SIGNOFF_RECORD=--record` to renew runs/signoff.csv |
 | `make handoff` | The hand-off views of both levels from the final databases, each read back once (runs/handoff_views.rst); `make handoff-bad` runs the read-backs on broken views |
 | `make -f checks.mk check-spares check-spares-bad` | The own spare-cell check on both final databases (kinds, share, reach, tie-offs), and its bad input |
+| `make metal-eco-top` | The per-phase bypass ECO on the top's final database (flow/frome_tic/metal_eco_change.tcl), in build/metal_eco/frome_tic, with its netlist compared with the patched synthesis, its timing and the GDS layer comparison; `signoff run signoff/frome_tic.phase_bypass.toml` signs it off, and `make eco-checks-top` runs the own checks on it |
+| `make eco-diff` | Applies eco/phase_bypass.patch to copies in build/eco/phase_bypass, generates the `phase_bypass` case, synthesises the patched RTL and lists the logic difference against the frozen synthesis |
 | `make metal-eco-phase` | The metal-only ECO variant on the partition's final database, in build/metal_eco/ftic_phase; `signoff run signoff/ftic_phase.metal_eco.toml` signs it off against the start |
 | `make image-spares` | Pictures of both levels with the spare clusters marked |
 | `make -f checks.mk check-survivors` | The directed runs and the proof for the surviving mutants, each with its bad input (also in `make ci`) |
