@@ -47,6 +47,10 @@ METAL_ECO_TOP_CHANGE ?= flow/frome_tic/metal_eco_change.tcl
 # rerouted nets therefore take their long runs on Metal5, and a net still
 # over the ratio is routed once more with Metal3 and Metal4 closed to it.
 METAL_ECO_TOP_LAYERS = Metal3 0.9
+# The seven new registers stay out of the scan chains. With their scan muxes
+# the change needs eleven muxes where the spares near the register file hold
+# four, and every layout tried left nets over the antenna ratio.
+METAL_ECO_TOP_SCAN = 0
 METAL_ECO_TOP_ANTENNA_LAYERS = Metal3 0.99 Metal4 0.99
 METAL_ECO_TOP_INPUTS = $(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef $(TOP_SDC) \
 	$(PHASE_DIR)/abstract_slow.stamp $(PHASE_DIR)/abstract_fast.stamp
@@ -58,7 +62,8 @@ metal-eco-top: eco-diff gds-top
 	CHANGE_FILE=$(METAL_ECO_TOP_CHANGE) \
 	$(STAGE) $(METAL_ECO_TOP_DIR) eco $(METAL_ECO_TOP_DIR)/eco.odb $(METAL_ECO_TOP_INPUTS) $(METAL_ECO_TOP_CHANGE) \
 		flow/metal_eco.tcl flow/frome_tic/settings.tcl $(COMMON) -- \
-		env ECO_LAYER_ADJUSTMENTS="$(METAL_ECO_TOP_LAYERS)" ECO_ANTENNA_ADJUSTMENTS="$(METAL_ECO_TOP_ANTENNA_LAYERS)" \
+		env ECO_SCAN=$(METAL_ECO_TOP_SCAN) ECO_LAYER_ADJUSTMENTS="$(METAL_ECO_TOP_LAYERS)" \
+		ECO_ANTENNA_ADJUSTMENTS="$(METAL_ECO_TOP_ANTENNA_LAYERS)" \
 		$(OPENROAD) flow/metal_eco.tcl
 	LEVEL_DIR=$(METAL_ECO_TOP_DIR) \
 	$(STAGE) $(METAL_ECO_TOP_DIR) final $(METAL_ECO_TOP_DIR)/final.odb $(METAL_ECO_TOP_DIR)/eco.stamp \

@@ -20,54 +20,45 @@ except = [
   'antenna_290',
   'antenna_657',
   'bypass$_DFF_PN0_',
-  'fail_vector\[13\]$_DFFE_PN0P_',
   'place4912',
   'read_data\[4\]$_DFF_PN0_',
   'read_data\[5\]$_DFF_PN0_',
   'read_data\[6\]$_DFF_PN0_',
   'read_data\[7\]$_DFF_PN0_',
-  'spare_01_mux',
+  'spare_01_buf',
   'spare_02_aoi',
+  'spare_02_buf',
   'spare_02_flop0',
   'spare_02_flop1',
+  'spare_02_inv',
   'spare_02_mux',
   'spare_02_nor',
-  'spare_04_aoi',
-  'spare_04_mux',
+  'spare_02_xnor',
+  'spare_04_buf',
+  'spare_04_flop0',
+  'spare_04_inv',
   'spare_04_nor',
-  'spare_05_aoi',
-  'spare_05_inv',
-  'spare_05_mux',
-  'spare_05_nor',
-  'spare_05_xnor',
-  'spare_07_mux',
-  'spare_09_nor',
   'spare_10_aoi',
+  'spare_10_buf',
   'spare_10_flop0',
-  'spare_10_flop1',
   'spare_10_inv',
   'spare_10_mux',
+  'spare_10_nand',
   'spare_10_nor',
   'spare_10_xnor',
-  'spare_16_aoi',
-  'spare_16_nor',
   'spare_28_aoi',
-  'spare_28_buf',
   'spare_28_flop0',
   'spare_28_flop1',
   'spare_28_inv',
   'spare_28_mux',
-  'spare_28_nand',
   'spare_28_nor',
   'spare_28_xnor',
   'spare_29_aoi',
-  'spare_29_buf',
   'spare_29_flop1',
   'spare_29_inv',
   'spare_29_mux',
   'spare_29_nor',
-  'spare_29_xnor',
   'u_phase1',
   'u_phase2',
 ]
-reason = "the per-phase bypass is built from spares on the release 2.2 top: four CONTROL bits, three new bypass registers, their scan muxes and the read-back, with chain 4 and the pins of partitions 1 and 2 rewired"
+reason = "the per-phase bypass is built from spares on the release 2.2 top: four CONTROL bits, three new bypass registers, buffers on the CONTROL write and read-select nets and the read-back, with the pins of partitions 1 and 2 and their antenna diodes rewired"

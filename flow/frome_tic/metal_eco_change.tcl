@@ -202,8 +202,18 @@ lappend plan [list [list hold_buffer buf [centre $hold_driver]]]
 lappend plan [list [list read_select_n nand [centre $decode_driver]]]
 lappend plan [list [list read_select nor read_select_n]]
 lappend plan [list [list read_buffer buf read_select]]
-lappend plan [lmap phase $phases {list read_or$phase aoi [centroid [list $read_register($phase) $read_driver($phase)]]}]
-lappend plan [lmap phase $phases {list read_out$phase inverter [centre $read_register($phase)]}]
+# The read registers' D paths have 0.9 to 1.6 ns of setup slack, so each
+# bit's OR and inverter go together on the way from the D pin's driver to
+# the register, the bit with the least slack first.
+set read_order {}
+foreach phase $phases {
+  lappend read_order [list $phase [get_property [sta::find_pin "[$read_register($phase) getName]/D"] slack_max]]
+}
+foreach entry [lsort -real -index 1 $read_order] {
+  set phase [lindex $entry 0]
+  lappend plan [list [list read_or$phase aoi [centroid [list $read_register($phase) $read_driver($phase)]]]]
+  lappend plan [list [list read_out$phase inverter read_or$phase]]
+}
 lappend plan [lmap phase $phases {list hold_mux$phase mux [centroid [list $data_register($phase) $hold_driver]]}]
 if { $scan_registers } {
   lappend plan [lmap phase $phases {list scan_mux$phase mux hold_mux$phase}]
@@ -277,8 +287,10 @@ foreach step $plan {
           continue
         }
         set here [distance [centre $inst] $place]
-        if { $best == {} || $here < [lindex $best 0] } {
-          set best [list $here $entry $inst]
+        # An XNOR2 is a slower inverter than the cluster's own.
+        set cost [expr {$here + ([[$inst getMaster] getName] == "sg13g2_xnor2_1" ? [dbu 40] : 0)}]
+        if { $best == {} || $cost < [lindex $best 3] } {
+          set best [list $here $entry $inst $cost]
         }
       }
     }
