@@ -139,3 +139,12 @@ eco-function: eco-source
 	$(SIGNOFF) signoff/frome_tic.phase_bypass.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/ci_frome_tic_phase_bypass
 	@$(MAKE) --no-print-directory -f checks.mk check-reset-x CHECKS_DIR=build/checks/phase_bypass RESET_X_DESIGN=$(ECO_DESIGN)
+
+# The top after the ECO, with every cell that the change rewired framed.
+.PHONY: image-eco
+image-eco:
+	@sed -n 's/^cells with new inputs: //p' $(METAL_ECO_TOP_DIR)/reports/metal_eco.txt | tr ',' '\n' | sed 's/^ *//' \
+		| grep -v '^antenna_\|^u_phase' > $(METAL_ECO_TOP_DIR)/reports/marked_cells.txt
+	klayout -zz -rd def_file=$(METAL_ECO_TOP_DIR)/final.def -rd png_file=runs/frome_tic_eco.png -rd width=1600 \
+		-rd extra_lefs=$(PHASE_DIR)/ftic_phase.lef -rd heat=none -rd marked=$(METAL_ECO_TOP_DIR)/reports/marked_cells.txt \
+		-r flow/layout_image.py

@@ -567,6 +567,13 @@ The hand-off carries the list of spares of each level, with master, cluster, loc
 
 A metal-only change reconnects spares near the logic that it changes. The flow's variant (``make metal-eco-phase``, flow/metal_eco.tcl with a change file such as flow/ftic_phase/metal_eco_change.tcl) works on the partition's final database. It takes the used spares' inputs off their tie nets and joins them to the logic, destroys the wires of the touched nets only, routes them incrementally, and then runs the flow's own final, extraction and GDS stages in build/metal_eco/ftic_phase. It fails if a cell has moved or a base layer has changed. A chip-level change follows the same steps on the chip's database. runs/metal_eco_rehearsal.rst records a rehearsal on the release 2.2 partition.
 
+Per-phase bypass (release 2.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 changes the top in metal only. ``CONTROL`` gains bits 7:4, and bit 4+p bypasses phase p (see "FROME-TIC interface"). The top now drives each partition's ``bypass`` pin from a register of its own, ``bypass[p] = bypass_enable | phase_bypass[p]``, where release 2.2 drove all four from one. No pin of the block moves, and the partition and its views are those of release 2.2. The hand-off's views of ``frome_tic`` come from the ECO'd database (build/metal_eco/frome_tic).
+
+The change takes 34 spares of the top: seven registers, four muxes, five NOR2, one NAND2, four AOI21, eight inverters (inverters and XNOR2 with their second input tied low) and five buffers. ``spares_frome_tic.csv`` in the hand-off names the net on each spare's output, so the spares in use are those without ``free``. The seven new registers are outside the scan chains, so the top is not fully scanned at release 2.3 (runs/eco_phase_bypass.rst, "Scan chains"). The spare clusters near the register file are used up. A further change there would take spares from clusters 400 um or more away, with the wire and antenna concerns that the record describes.
+
 The fillers cannot stand in for spares. The kit has no gate-array or metal-programmable cell, its filler cells have no transistor, and its decap cells are capacitors between the supplies.
 
 The kit's density rules were not run on either level. Neither signoff/ftic_phase.toml nor signoff/frome_tic.toml sets ``[decks] density``, the sign-off option that checks "the kit's density rules, after fill" (``signoff help decks``), and the release-bar runs on closing11 noted that density was not checked (runs/release_2.0.rst). On a block without fill the rules would judge layers that the chip's fill has still to complete, so density is only meaningful on the chip's GDS after its fill, and it stays a check of the chip.

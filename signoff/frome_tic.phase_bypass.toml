@@ -11,14 +11,13 @@ gds = "build/metal_eco/frome_tic/final.gds"
 # METAL-ONLY ECO
 # The netlist item names every cell whose inputs changed, as the ECO stage
 # prints them (build/metal_eco/frome_tic/reports/metal_eco.txt): the spares
-# taken, the registers and antenna diodes rewired, and the two partitions
-# whose bypass pins moved to nets of their own.
+# taken, the registers and buffer rewired, and the two partitions whose
+# bypass pins moved to nets of their own. The stage also lists the two
+# antenna diodes that moved with those pins, which the check does not count.
 [frozen]
 start = "build/frome_tic/final.odb"
 keep = ["base_layers", "ports", "pins", "outline", "netlist"]
 except = [
-  'antenna_290',
-  'antenna_657',
   'bypass$_DFF_PN0_',
   'place4912',
   'read_data\[4\]$_DFF_PN0_',
@@ -47,6 +46,7 @@ except = [
   'spare_10_nor',
   'spare_10_xnor',
   'spare_28_aoi',
+  'spare_28_buf',
   'spare_28_flop0',
   'spare_28_flop1',
   'spare_28_inv',
@@ -58,7 +58,8 @@ except = [
   'spare_29_inv',
   'spare_29_mux',
   'spare_29_nor',
+  'u_mbist.address\[6\]$_DFFE_PN0P_',
   'u_phase1',
   'u_phase2',
 ]
-reason = "the per-phase bypass is built from spares on the release 2.2 top: four CONTROL bits, three new bypass registers, buffers on the CONTROL write and read-select nets and the read-back, with the pins of partitions 1 and 2 and their antenna diodes rewired"
+reason = "the per-phase bypass is built from spares on the release 2.2 top: four CONTROL bits, three new bypass registers, buffers on the CONTROL write and read-select nets and the read-back, with the pins of partitions 1 and 2 rewired; the antenna diodes that moved with the pins count as no change"

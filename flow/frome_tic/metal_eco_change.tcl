@@ -118,6 +118,22 @@ proc tree_leaves {source sink_pin place} {
   return [lmap entry [lsort -integer -index 0 [lsort -index 1 $found]] {lindex $entry 1}]
 }
 
+# A net of the same buffer tree as the given one with room for another sink
+# (seven or fewer now), the given net itself first.
+proc net_with_room {net} {
+  if { [sink_count $net] <= 7 } {
+    return $net
+  }
+  set source [source_of $net]
+  foreach other [[ord::get_db_block] getNets] {
+    if { [$other getSigType] == "SIGNAL" && [sink_count $other] <= 7 && [sink_count $other] > 0
+         && [source_of $other] == $source } {
+      return $other
+    }
+  }
+  error "no net of the tree of [$net getName] has room for another sink"
+}
+
 proc nearest_leaf {source sink_pin place what} {
   set nets [tree_leaves $source $sink_pin $place]
   if { $nets == {} } {
@@ -200,6 +216,8 @@ foreach phase $phases {
 set plan {}
 lappend plan [list [list hold_buffer buf [centre $hold_driver]]]
 lappend plan [list [list read_select_n nand [centre $decode_driver]]]
+# The decode state's register already drives eight pins, its fanout limit.
+lappend plan [list [list state_buffer buf [centre $decode_state]]]
 lappend plan [list [list read_select nor read_select_n]]
 lappend plan [list [list read_buffer buf read_select]]
 # The read registers' D paths have 0.9 to 1.6 ns of setup slack, so each
@@ -372,13 +390,13 @@ close $channel
 
 # PHASE BYPASS BITS
 set hold_copy [new_net eco_hold]
-reconnect [input_pin hold_buffer] $control_hold
+reconnect [input_pin hold_buffer] [net_with_room $control_hold]
 reconnect [output_pin hold_buffer] $hold_copy
 foreach phase $phases {
   set role phase_bypass$phase
   set held [new_net eco_hold$phase]
   reconnect [pin hold_mux$phase S] $hold_copy
-  reconnect [pin hold_mux$phase A0] $write_data($phase)
+  reconnect [pin hold_mux$phase A0] [net_with_room $write_data($phase)]
   reconnect [pin hold_mux$phase A1] $q($role)
   reconnect [output_pin hold_mux$phase] $held
   if { $scan_registers } {
@@ -472,12 +490,29 @@ foreach phase {1 2} {
 # read_data[4+p] loads its value OR (a read of CONTROL AND phase_bypass[p]).
 # The read of CONTROL is the address decode in the decode state, not a write.
 set select_n [new_net eco_read_select_n]
-reconnect [pin read_select_n A] $control_decode
-reconnect [pin read_select_n B] [net_at $decode_state Q]
+reconnect [pin read_select_n A] [net_with_room $control_decode]
+# The state register's sink with the most setup slack moves behind a spare
+# buffer, which also feeds the read of CONTROL.
+set state_net [net_at $decode_state Q]
+set moved {}
+foreach iterm [$state_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    set slack [get_property [sta::find_pin [pin_name $iterm]] slack_max]
+    if { $moved == {} || $slack > [lindex $moved 1] } {
+      set moved [list [pin_name $iterm] $slack]
+    }
+  }
+}
+set state_copy [new_net eco_state]
+reconnect [input_pin state_buffer] $state_net
+reconnect [output_pin state_buffer] $state_copy
+reconnect [lindex $moved 0] $state_copy
+note [format "  [lindex $moved 0] (%.3f ns of setup slack) moves behind [$cell(state_buffer) getName]" [lindex $moved 1]]
+reconnect [pin read_select_n B] $state_copy
 reconnect [output_pin read_select_n] $select_n
 set select_out [new_net eco_read_select]
 reconnect [pin read_select A] $select_n
-reconnect [pin read_select B] [net_at $command_write Q]
+reconnect [pin read_select B] [net_with_room [net_at $command_write Q]]
 reconnect [output_pin read_select] $select_out
 set select [new_net eco_read_select_copy]
 reconnect [input_pin read_buffer] $select_out
