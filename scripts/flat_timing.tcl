@@ -97,12 +97,19 @@ proc net_name {pin name} {
   return [get_full_name [$pin net]]
 }
 
+# A tie cell whose every load a metal-only ECO has taken drives a net with no
+# load and so no wire, which no extraction can annotate; it is counted apart.
 set open_outputs 0
+set unloaded 0
 set unannotated_nets {}
 foreach name $unannotated {
   set pin [sta::find_pin $name]
   if { $pin != "NULL" && ![$pin is_top_level_port] && [$pin net] == "NULL" } {
     incr open_outputs
+  } elseif { $pin != "NULL" && ![$pin is_top_level_port]
+             && [llength [get_pins -quiet -of_objects [$pin net] -filter "direction == input"]] == 0
+             && [llength [get_ports -quiet -of_objects [$pin net]]] == 0 } {
+    incr unloaded
   } else {
     lappend unannotated_nets [net_name $pin $name]
   }
@@ -118,9 +125,9 @@ foreach pin [get_pins -hierarchical *] {
     incr drivers
   }
 }
-set annotated [expr {$drivers - [llength $unannotated_nets] - [llength $partial_nets]}]
-set annotation [format "annotation: %d of %d drivers annotated, %d unannotated, %d partly; %d open outputs with no net" \
-  $annotated $drivers [llength $unannotated_nets] [llength $partial_nets] $open_outputs]
+set annotated [expr {$drivers - [llength $unannotated_nets] - [llength $partial_nets] - $unloaded}]
+set annotation [format "annotation: %d of %d drivers annotated, %d unannotated, %d partly; %d open outputs with no net, %d on nets with no load" \
+  $annotated $drivers [llength $unannotated_nets] [llength $partial_nets] $open_outputs $unloaded]
 if { $unannotated_nets != {} } {
   lappend annotation_failures "[llength $unannotated_nets] drivers without parasitics, nets [join [lrange $unannotated_nets 0 4] {, }]"
 }

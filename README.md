@@ -4,23 +4,19 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 ![Top level, routed](runs/frome_tic_routed.png)
 
-**Release 2.2: both levels are signed off.** The release is a new layout of the frozen RTL with spare-cell clusters in both levels and the flow's wire RC fitted to this design's extraction (runs/release_2.2.rst). `make signoff NUM_CORES=8 SIGNOFF_RECORD=--record` ran from an empty build folder in a worktree of the project at 45eecb9 (85 minutes) and gave SIGNOFF PASS for `ftic_phase` (29 checks passed) and `frome_tic` (30 passed, `lock` and `levels` included). The release bars (`signoff run signoff/NAME.toml --release`) passed at both levels on the same databases at 6c4c268. The hand-off's 26 read-backs passed, and every broken view failed.
+**Release 2.3: the partition and the top with the per-phase bypass ECO are signed off, and the seven new registers are outside the scan chains.** `CONTROL` bits 7:4 now bypass one phase each. The change is a metal-only ECO of the release 2.2 top built from its spare cells (runs/eco_phase_bypass.rst): no cell added, moved or resized, every base layer equal to release 2.2, and the partition unchanged. The frozen RTL, model and bench stay as they are, and eco/phase_bypass.patch changes copies of them. The release record is runs/release_2.3.rst.
 
-Closed at release 2.2, each with its run:
+Closed at release 2.3, each with its run:
 
-- Spare cells. The partition carries 30 clusters (510 cells, 1.92% of its standard-cell area) and every one of its cells lies within 180 um of a spare of each kind. The top carries 31 clusters (372 cells). Each cluster holds two reset registers and NAND2, NOR2, inverter, MUX2, XNOR2, AOI21 and a four-times buffer, with its own tie cells (doc/integration.rst, "Spare cells"). Lists with master and location are in doc/spares_ftic_phase.csv and doc/spares_frome_tic.csv and in the hand-off, and runs/ftic_phase_spares.png and runs/frome_tic_spares.png show them. Record run at 45eecb9, `make check-spares`.
-- A metal-only ECO flow (`make metal-eco-phase`), rehearsed on the release partition with two spare inverters in series in front of one register input. The result is signed off (SIGNOFF PASS, 30 passed) against the release database with base layers, ports, pins, outline, netlist and logic frozen: no cell added, moved or resized, 8 nets rerouted, Metal1 to Metal5 and Via1 to Via4 changed, setup and hold unchanged, 8.3 minutes to GDS (runs/metal_eco_rehearsal.rst, not part of the release).
-- The flow's layer RC. The platform's values read wire resistance 1.4 to 5.6 times the extraction's, vias at 2 Ohm against 20, Metal5 capacitance at half, and had no TopMetal1 value. flow/layer_rc.tcl is generated from the release 2.1 extraction (runs/rc_fit.rst). The partition's first ECO round now starts at -0.253 ns after a global route at -0.068 ns (2.1: -0.526 after +0.036), and the top's at +0.279 ns after +0.040 ns (2.1: -1.071 after -0.228).
-- Surviving mutants. Each of the eight is described below, partition mutants 5 and 96 are caught by the partition's own bench, and the other six have a directed run or a proof that shows why no test at the ports can see them ("Surviving mutants").
-- The kit's extra DRC rules. `signoff run signoff/LEVEL.extra_rules.toml` on the release databases at 1958c1f gave SIGNOFF PASS at both levels (30 and 31 passed), with no marker (449 s of DRC in the partition, 695 s at the top).
-- Clock tree. Insertion fell to 3.329 ns and skew to 0.544 ns at the slow corner (2.1: 3.683 and 0.710 ns), since the estimate now reads the clock wires as the extraction does.
+- The per-phase bypass. The ECO'd top gives SIGNOFF PASS against the release 2.2 database (signoff/frome_tic.phase_bypass.toml): `equiv` proves its netlist equal to the patched RTL's synthesis, `frozen` finds no cell added, moved, resized or removed and 94 nets rerouted, and setup and hold read +0.364 and +0.076 ns (2.2: +0.366 and +0.075 ns). The bench case `phase_bypass` fails on the frozen RTL at its first per-phase write and passes on the patched RTL, and 26 of 30 mutants are caught there (the same four survivors). The change takes 34 spares. Record run at 8f109a9.
+- The rebuild. `make signoff` rebuilds both levels as release 2.2, applies the patch and the ECO, and signs off the partition and the ECO'd top with the own checks (runs/release_2.3.rst). The hand-off's top views come from the ECO'd database.
 
-Open at release 2.2:
+Open at release 2.3:
 
-- The top's spare clusters miss both bars of their check. They take 3.28% of its standard-cell area (bar 3%), and 36 clock-tree buffers, built after the clusters are placed, lie 201 to 804 um from a spare (bar 200 um). 29 of them belong to the register port's tree, which runs up the channel between partitions 2 and 3, and 7 to the trunk of `clk`. Covering them took 14 more clusters, 4.96% of the area, in a scratch run. The top's cells lie in bands round four partitions on a 4.4 mm strip, so the two bars cannot both be met there with two registers in every cluster (runs/release_2.2.rst, "Own checks").
-- The partition's two new bench runs are an extra bench, which sign-off counts for the mutant check but not at a release. The release bars therefore read 28 of 30 in the partition, and 29 of 30 otherwise.
-- Density was not checked, since it needs the chip's fill, and no timing figure includes fill.
-- No chip-level router has used the top's abstract for pin access. The views hold for the hand-off SDC's `sg13g2_buf_2` driving cell and 20 fF loads, and model func only.
+- The seven new registers (`phase_bypass[3:0]` and `bypass[2:0]`) are outside the scan chains, so the top is not fully scanned (signoff/pending). With a scan mux for each, the change needs eleven muxes where the spares near the register file hold four, and every such layout tried kept nets over the antenna ratio or missed setup. The next base layers should carry scan registers in the spare clusters.
+- The top's spare clusters still miss both bars of their check, as at release 2.2, and now stand in signoff/pending: 3.28% of the standard-cell area (bar 3%), and 36 clock-tree buffers 201 to 804 um from a spare. After the ECO the free spares reach less far near the register file.
+- The partition's two new bench runs are an extra bench, which sign-off counts for the mutant check but not at a release (28 of 30 at a release, 29 of 30 otherwise).
+- Density was not checked, since it needs the chip's fill, and no timing figure includes fill. No chip-level router has used the top's abstract for pin access.
 
 The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
 
