@@ -109,8 +109,8 @@ The plan for the per-phase bypass, a metal-only change of the release 2.2 top, w
    * - 17
      - The spare registers are plain reset flops and each top cluster has one mux, while the change needs seven registers, each with a scan mux, and four hold muxes. A register left out of the chains passes sign-off, which does not trace chains, but breaks full scan
      - serious
-     - The change file counts the spares it needs by kind against those within reach before it writes anything, and the three bypass registers get a scan mux built from two NOR2, an AOI21 and an inverter. All seven registers join chain 4
-     - ``check-scan-shift`` on the ECO'd top, with chain 4 at 997 flops (runs/eco_phase_bypass.rst)
+     - The change file counts the spares it needs by kind against those within reach before it writes anything, and can build the bypass registers' scan muxes from two NOR2, an AOI21 and an inverter. Every layout with the scan muxes kept nets over the antenna ratio or missed setup, so the seven registers stay outside the chains, listed in signoff/pending with their count
+     - ``check-scan-shift`` on the ECO'd top, chain 4 at 990 registers, and a trial with the scan muxes at 997 (runs/eco_phase_bypass.rst, "Scan chains")
    * - 18
      - Taking the nearest clock leaf and reset net can put a new register on a gated clock (the command or read gate), on the raw reset or on the register port's reset. The register then loads at the wrong time or resets with the wrong domain, ``equiv`` and ``crossings`` fail, and a leaf that already drives eight sinks breaks the fanout limit
      - serious

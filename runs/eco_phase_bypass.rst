@@ -216,3 +216,8 @@ Sign-off and own checks
 -----------------------
 
 The sign-off of the ECO'd top, its own checks and the rebuild from a clean checkout are recorded in runs/release_2.3.rst.
+
+.. image:: frome_tic_eco.png
+   :alt: The ECO'd top, the cells that the change rewired framed in blue, all in the south band beside partitions 2 and 3 and at the east end
+
+runs/frome_tic_eco.png (``make image-eco``) shows the top with the cells that the change rewired framed in blue.

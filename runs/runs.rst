@@ -721,3 +721,47 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 185,279
      - release_2.2.rst
+   * - release 2.3 base, make signoff from an empty build folder
+     - ftic_phase
+     - 9908516
+     - GDS and sign-off (SIGNOFF PASS), final DEF equal to release 2.2
+     - +0.185
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 369,069
+     - release_2.3.rst
+   * - release 2.3 base, make signoff from an empty build folder
+     - frome_tic
+     - 9908516
+     - GDS and sign-off (SIGNOFF PASS), final DEF equal to release 2.2
+     - +0.366
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 185,279
+     - release_2.3.rst
+   * - per-phase bypass ECO, trials T0 to T2 and earlier (scratch folders)
+     - frome_tic
+     - 04c29be to 8f109a9
+     - routed ECO; earlier trials stopped on antenna ratios (up to 9 nets), setup (-1.414 ns) or a third router pass of 15 to 20 minutes
+     - +0.279 (flow)
+     - 0.000
+     - +0.056 (flow)
+     - 0
+     - 0
+     - 185,279
+     - eco_phase_bypass.rst
+   * - release 2.3, make signoff with the per-phase bypass ECO
+     - frome_tic_phase_bypass
+     - 8f109a9, checks 9ce1b1b
+     - ECO routed, GDS and sign-off with --record
+     - +0.364
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 185,279
+     - release_2.3.rst

@@ -22,32 +22,32 @@ The RTL is frozen at commit 2d3ee06 (doc/plan.rst, "RTL freeze").
 
 ## Targets
 
-Each figure names the run and commit that made it. runs/runs.rst has every run, and runs/closing_runs.rst has the closing runs. The release 2.2 record run built both levels from an empty build folder at 45eecb9 and signed them off with `--record`. The floorplan and clock-tree checks ran again at 6c4c268 on the same databases, after the two script changes described in runs/release_2.2.rst.
+Each figure names the run and commit that made it. runs/runs.rst has every run, and runs/closing_runs.rst has the closing runs. The partition and the base of the top are the layouts of release 2.2, rebuilt byte for byte in the release 2.3 record run, so their figures keep the release 2.2 runs that made them. The top's figures are those of the ECO'd top, from the release 2.3 record run (runs/release_2.3.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition +0.185 ns; top +0.366 ns on the partition's views; flat across both levels +0.179 ns (the flat check and the flow read the kit's Liberty, sign-off the platform's) | release 2.2 record run, 45eecb9: full sign-off of each level, flat-timing |
-| Hold | fast corner, every mode | partition +0.046 ns; top +0.075 ns; flat +0.050 ns | release 2.2 record run, 45eecb9 |
+| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition +0.185 ns; ECO'd top +0.364 ns on the partition's views; flat across both levels +0.169 ns (the flat check and the flow read the kit's Liberty, sign-off the platform's) | partition: release 2.2 record run, 45eecb9; top and flat: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
+| Hold | fast corner, every mode | partition +0.046 ns; ECO'd top +0.076 ns; flat +0.050 ns | partition: release 2.2 record run, 45eecb9; top and flat: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
 | Register port clock | 25 MHz, asynchronous | met at both levels | release 2.2 record run, 45eecb9 |
-| Scan shift | 25 MHz | met at both levels and flat (+2.116 ns); every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94) | release 2.2 record run, 45eecb9, check-scan-shift |
+| Scan shift | 25 MHz | met at both levels and flat; every chain shifts end to end in simulation (partition chains 514, 514, 514 and 512 flops; top chains 2,056, 2,056, 2,056, 2,048, 990 and 94). The seven registers of the per-phase bypass are in no chain (missed, see above) | release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks), check-scan-shift |
 | Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, release 2.2 record run, 45eecb9 |
 | Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, release 2.2 record run, 45eecb9 |
-| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.329 ns slow, 1.480 ns fast | clock-tree-report (flat, extracted), release 2.2 databases, 6c4c268 |
-| Clock skew | at most 0.8 ns across both levels | 0.544 ns slow (top registers 2.785 to 3.150 ns, partitions 2.824 to 3.329 ns), 0.264 ns fast | clock-tree-report, release 2.2 databases, 6c4c268 |
+| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.354 ns slow, 1.490 ns fast, over 9,261 sinks with the seven new registers | clock-tree-report (flat, extracted), release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
+| Clock skew | at most 0.8 ns across both levels | 0.569 ns slow, 0.274 ns fast | clock-tree-report, release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
 | Clock-pin slew | at most 150 ps at the typical corner | partition 117.0 ps, top 103.2 ps | full sign-off, release 2.2 record run, 45eecb9 |
 | Starting utilization | 52% in partitions | 53.0% without the spare cells, 54.2% with them | check-floorplan on the placed partition, release 2.2 databases, 6c4c268 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.05% (VDD and VSS); top 1.34% (VDD, at buffers north of partition 3) and 0.46% (VSS) | full sign-off, release 2.2 record run, 45eecb9 |
-| Power | reported | partition 39.0 mW on the workload; whole block 167.6 mW (four partitions included) | full sign-off, release 2.2 record run, 45eecb9 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.05% (VDD and VSS); ECO'd top 1.34% (VDD, at buffers north of partition 3) | partition: release 2.2 record run, 45eecb9; top: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
+| Power | reported | partition 39.0 mW on the workload; whole block 167.7 mW after the ECO (four partitions included) | partition: release 2.2 record run, 45eecb9; block: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
 | Cells | about 17,000 per partition, 12,000 at the top | 17,647 and 6,892 after synthesis of the frozen RTL; 24,535 and 12,295 placed in the final layouts, spares included; 77,372 across both levels | release 2.2 record run, 45eecb9 |
 | Die | partition at 52%, top 4:1 | 1012.8 x 967.7 um and 4430.4 x 1107.5 um, as locked | release 2.2 record run, 45eecb9 |
 | DRC, LVS | clean, no waiver | clean at both levels, the six extra decks included; density not checked, as it needs the chip's fill | full sign-off, release 2.2 record run, 45eecb9; extra rules: signoff/LEVEL.extra_rules.toml on the release databases, 1958c1f |
 | Antennas across the partition edge | the kit's rules | no ratio over 220 in the top's GDS, eight inputs between 200 and 220 (200.7 at most, `history_data[25]` in each partition) | check-antenna-strict (own check, standing in for sign-off, which does not see them), release 2.2 record run, 45eecb9 |
 | Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three, flat too; 4 scan chains per partition and 6 at the top | full sign-off and flat-timing, release 2.2 record run, 45eecb9 |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 97.2% and 95.3% | full sign-off, release 2.2 record run, 45eecb9 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 19 of 20 with its extra bench (28 of 30 and 18 of 20 at a release); top 26 of 30 and 20 of 20 (survivors below) | full sign-off, release 2.2 record run, 45eecb9 |
-| Spare cells | about 2% of the standard-cell area (1.5 to 3%), every cell within 200 um of a spare flop and of each logic kind | partition 1.92%, 180.0 um at most; top 3.28%, and 36 clock-tree buffers 201 to 804 um away (missed, see above) | check-spares, release 2.2 record run, 45eecb9 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top on the patched RTL 97.2% and 95.3% | partition: release 2.2 record run, 45eecb9; top: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 19 of 20 with its extra bench (28 of 30 and 18 of 20 at a release); top on the patched RTL 26 of 30 and 20 of 20 (the survivors below) | partition: release 2.2 record run, 45eecb9; top: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
+| Spare cells | about 2% of the standard-cell area (1.5 to 3%), every cell within 200 um of a spare flop and of each logic kind | partition 1.92%, 180.0 um at most; top 3.28%, with 34 spares in use after the ECO and the free ones up to 932.5 um from a clock-tree buffer (missed, see above) | check-spares, partition: release 2.2 record run, 45eecb9; top: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
 
-Open items would be listed in signoff/pending, which is empty at release 2.2. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is about 3.6% faster on the kernel MAC paths at the slow corner. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
+The open items stand in signoff/pending: the top's spare share and reach, and the seven registers outside the scan chains. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is about 3.6% faster on the kernel MAC paths at the slow corner. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
 
 ## Surviving mutants
 
