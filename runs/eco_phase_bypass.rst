@@ -3,7 +3,7 @@ Per-phase bypass ECO on the release 2.2 top
 
 Release 2.3 adds a bypass for each phase as a metal-only change of the release 2.2 top. ``CONTROL`` bits 7:4 bypass one phase each, and phase p is bypassed when bit 0 or bit 4+p is set (doc/interface.rst). The partition and its release 2.2 database do not change. The frozen RTL, model and bench stay as they are. eco/phase_bypass.patch changes copies of them in build/eco/phase_bypass, and the change to the layout is flow/frome_tic/metal_eco_change.tcl, run by ``make metal-eco-top`` on build/frome_tic/final.odb.
 
-The figures below come from the trial at 10e338c in the project's own build folder, which holds the release 2.2 databases. The release run of runs/release_2.3.rst repeats the same stages from a rebuilt base, at the same thread count.
+The figures below come from the release run of runs/release_2.3.rst, whose ECO stage ran at 8f109a9 on the rebuilt release 2.2 base. A trial of the same change file on the project's own build folder gave the same final DEF byte for byte.
 
 RTL change and bench
 --------------------
@@ -88,7 +88,7 @@ Before wiring anything it counts the spares it needs by kind against those free 
      - 8
      - 18
    * - ``sg13g2_buf_4``
-     - 4
+     - 5
      - 9
 
 The present bypass register becomes ``bypass[3]`` behind a new OR. Partition 0 keeps the present buffer ``place4912`` and its net, now fed by ``bypass[0]``. Partitions 1 and 2 each get a spare buffer, and the antenna diode beside each of their pins moves with the pin. ``read_data[4+p]`` takes its old value OR (a read of ``CONTROL`` AND ``phase_bypass[p]``), from an AOI21 and an inverter placed on the way from the D pin's driver to the register, the bit with the least slack first. The read of ``CONTROL`` is the address decode in the decode state without the write flag, a NAND2 and a NOR2.
@@ -136,6 +136,10 @@ The present bypass register becomes ``bypass[3]`` behind a new OR. Partition 0 k
      - ``spare_10_buf``
      - 3571, 51
      -
+   * - decode state buffer, taking the scan input of ``u_mbist.address[6]`` (6.077 ns of setup slack)
+     - ``spare_28_buf``
+     - 3301, 89
+     -
    * - read of ``CONTROL``, its buffer
      - ``spare_10_nand``, ``spare_10_nor``, ``spare_02_buf``
      - 3573, 44 and 3821, 59
@@ -145,7 +149,7 @@ The present bypass register becomes ``bypass[3]`` behind a new OR. Partition 0 k
      - 3304, 3571, 3031, 3824
      -
 
-Of 75 touched nets, 42 kept a wire that was destroyed and routed again, and 33 are new. Metal1 to Metal5 and Via1 to Via4 changed. The ten base layers (Activ, GatPoly, Cont, pSD, NWell, the cell boundary and recognition layers, SRAM, TEXT) are equal to release 2.2 (``make metal-eco-layers-top``), and the stage compares every cell's master, location, orientation and status with the start.
+Of 76 touched nets, 42 had wires that were destroyed and routed again, and 34 are new. Sign-off's ``frozen`` counts 94 nets rerouted, since it also counts the tie nets that lost pins. Metal1 to Metal5 and Via1 to Via4 changed. The ten base layers (Activ, GatPoly, Cont, pSD, NWell, the cell boundary and recognition layers, SRAM, TEXT) are equal to release 2.2 (``make metal-eco-layers-top``), and the stage compares every cell's master, location, orientation and status with the start.
 
 Scan chains
 -----------
@@ -155,9 +159,9 @@ The seven new registers stay out of the scan chains, and this is a missed target
 Routing and antennas
 --------------------
 
-The first layouts left nine touched nets over the antenna ratio of 200, up to 1,660 at a register's D pin 950 um from its mux. The south band is full on Metal3, and a long Metal3 run that reaches its driver only through Metal5 charges the gate on its own. The stage therefore steers the rerouted nets off Metal3 (a global-route adjustment of 0.9), and routes a net still over the ratio once more with Metal3 and Metal4 closed to it (0.99). In this layout one net, ``eco_phase_bypass3_q``, needed that second route. A diode would have been a new cell, and ``repair_antennas -jumper_only`` reads the detailed routes on a routed database and inserted no jumper.
+The first layouts left nine touched nets over the antenna ratio of 200, up to 1,660 at a register's D pin 950 um from its mux. The south band is full on Metal3, and a long Metal3 run that reaches its driver only through Metal5 charges the gate on its own. The stage therefore steers the rerouted nets off Metal3 (a global-route adjustment of 0.9), and routes a net still over the ratio once more with Metal3 and Metal4 closed to it (0.99). In the released layout no net needed that second route. In an earlier trial one did. A diode would have been a new cell, and ``repair_antennas -jumper_only`` reads the detailed routes on a routed database and inserted no jumper.
 
-The detailed router's third pass works in tiles as large as a net's guides. With long nets among its last violations it ran on one thread for 15 to 20 minutes in several trials, and in this layout it took under a minute. Runs repeat exactly at a fixed thread count, and the ECO runs at 8 threads as ``make signoff NUM_CORES=8`` does.
+The detailed router's third pass works in tiles as large as a net's guides. With long nets among its last violations it ran on one thread for 15 to 20 minutes in several trials, and in the released layout it took under a minute. Runs repeat exactly at a fixed thread count, and the ECO runs at 8 threads as ``make signoff NUM_CORES=8`` does.
 
 Timing
 ------
@@ -174,39 +178,39 @@ Slack at the changed endpoints on the flow's extraction, func mode, worst of the
      - Hold after (ns)
    * - worst of the top
      - +0.304
-     - +0.276
+     - +0.279
      - +0.055
      - +0.056
    * - ``read_data[4]`` D
      - +1.574
-     - +0.533
+     - +0.527
      - +0.362
-     - +0.530
+     - +0.516
    * - ``read_data[5]`` D
      - +1.486
-     - +0.616
+     - +0.573
      - +0.375
-     - +0.545
+     - +0.538
    * - ``read_data[6]`` D
      - +1.329
-     - +0.712
+     - +0.737
      - +0.338
-     - +0.430
+     - +0.447
    * - ``read_data[7]`` D
      - +0.935
-     - +0.658
+     - +0.662
      - +0.390
-     - +0.255
+     - +0.244
    * - ``bypass[3]`` D
      - +6.239
-     - +2.836
+     - +2.797
      - +0.221
-     - +0.771
+     - +0.742
    * - ``u_phase0/bypass`` to ``u_phase3/bypass``
      - +4.383 to +5.528
-     - +4.126 to +5.888
+     - +4.252 to +5.910
      - +0.279 to +0.708
-     - +0.187 to +0.875
+     - +0.181 to +0.840
 
 The new registers' clock arrivals after the ``clk`` port, as the capture network delay of their worst setup path (reports/metal_eco_clocks.txt), lie between 2.51 and 2.69 ns at the slow corner and between 1.08 and 1.16 ns at the fast corner, within the top registers' range of release 2.2.
 
@@ -215,7 +219,9 @@ The first trials put the read-back gates up to 600 um from the register file and
 Sign-off and own checks
 -----------------------
 
-The sign-off of the ECO'd top, its own checks and the rebuild from a clean checkout are recorded in runs/release_2.3.rst.
+``signoff run signoff/frome_tic.phase_bypass.toml`` gave SIGNOFF PASS with 31 checks passed, and 32 at the release bars. ``equiv`` proves the netlist equal to the patched RTL's synthesis with ``scan_en`` and ``test_mode`` at 0, ``crossings`` passes with the new registers in the ``clk`` domain, and ``frozen`` finds 0 cells added, removed, resized or moved and 94 nets rerouted, with base layers, ports, pins and outline kept. The first trial sign-off failed ``electrical`` on a fanout of 9 at ``u_regfile.state[2]`` and ``frozen`` on two except names (the antenna diodes, which the check does not count as changed); 8f109a9 fixed both. Setup and hold read +0.364 and +0.076 ns (release 2.2: +0.366 and +0.075 ns). The own checks on the ECO'd top and the rebuild are recorded in runs/release_2.3.rst.
+
+Run times at 8 threads: the ECO stage 224 s, final, extraction and GDS about a minute, the netlist comparison 4 s, and the GDS layer comparison 651 s.
 
 .. image:: frome_tic_eco.png
    :alt: The ECO'd top, the cells that the change rewired framed in blue, all in the south band beside partitions 2 and 3 and at the east end

@@ -21,16 +21,16 @@ The release was built in a git worktree of the project (/work/release23), with b
      - both levels rebuilt with final DEF and netlists equal to release 2.2 byte for byte, SIGNOFF PASS at both (29 and 30 passed), own checks as at release 2.2 (the top's spare check fails, as listed)
    * - ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record``, on the same build folder
      - 10e338c at the start; the worktree moved to 8f109a9 at 08:29 and to 9ce1b1b at 09:01, each time before the steps that the newer commit changes
-     - RUNTIME
-     - RESULT
+     - 70 min
+     - SIGNOFF PASS for ``ftic_phase`` (29 passed), ``frome_tic`` (30 passed) and ``frome_tic_phase_bypass`` (31 passed), the own checks as below; make exits 2 on the top's spare check, which stands in signoff/pending
    * - ``make handoff``, ``make handoff-bad``
-     - HANDOFF_COMMIT
-     - HANDOFF_TIME
-     - HANDOFF_RESULT
+     - 9ce1b1b, same databases, the top's views from the ECO'd database
+     - 173 s on 3 threads and 21 s
+     - all 26 read-backs passed (largest optimism of a view +2.8 ps), every broken view failed
    * - ``signoff run signoff/ftic_phase.toml --release`` and ``signoff run signoff/frome_tic.phase_bypass.toml --release``
-     - BARS_COMMIT
-     - BARS_TIME
-     - BARS_RESULT
+     - 9ce1b1b, same databases
+     - 6.8 and 7.1 min (-j 4 each)
+     - SIGNOFF PASS at both (30 and 32 passed), ``record`` within bounds
 
 The second ``make signoff`` found every stage of both levels up to date, signed both off again, ran the own checks, then applied the patch, synthesised the copies, compared the netlists, ran the ECO on the top and signed off the ECO'd top and ran its own checks. The worktree moved twice while it ran, and this record says so because the run mixes three commits. 8f109a9 changed the change file (the decode state's register had reached its fanout limit, 9 of 8 in a trial sign-off) and the ECO's frozen list. It reached the worktree before the ECO stage started. 9ce1b1b changed the flat timing script, which counted three tie cells with no load left as drivers without parasitics. It reached the worktree before the ECO'd top's own checks started. Neither touched a stage of the two levels or the sign-off configurations of the partition and the base top.
 
@@ -58,7 +58,7 @@ Slack is sign-off's, worst over the three modes, setup at the slow corner and ho
      - +0.075
      - 167.6
    * - ``frome_tic_phase_bypass`` (the ECO'd top)
-     - ECO_VERDICT
+     - SIGNOFF PASS, 31 passed
      - +0.364
      - +0.076
      - 167.7
@@ -80,11 +80,11 @@ Own checks on the ECO'd top
    * - Strict antennas (``check-antenna-strict``)
      - PASS, no ratio over 220; the eight inputs between 200 and 220 are those of release 2.2, inside the partitions
    * - Flat timing (``flat-timing``)
-     - FLAT_RESULT
+     - PASS, setup +0.169 ns and hold +0.050 ns over func, scan_shift and mbist at both corners (release 2.2: +0.179 and +0.050 ns), 107,069 of 107,072 drivers annotated; the other three are the tie cells of clusters 02, 10 and 28, whose nets lost every load to the ECO
    * - Clock tree (``clock-tree-report``)
      - PASS, ``clk`` insertion 3.354 ns and skew 0.569 ns at the slow corner, 1.490 and 0.274 ns at the fast corner, over 9,261 sinks with the seven new registers (release 2.2: 3.329 and 0.544 ns, 1.480 and 0.264 ns)
    * - Spare cells (``check-spares`` with ``--used``)
-     - 34 spares in use (7 registers, 4 MUX2, 5 NOR2, 1 NAND2, 4 AOI21, 5 inverters, 3 XNOR2, 5 buffers); share 3.28% and reach over the free spares 835.7 to 932.5 um, both failing as listed in signoff/pending
+     - 34 spares in use (7 registers, 4 MUX2, 5 NOR2, 1 NAND2, 4 AOI21, 5 inverters, 3 XNOR2, 5 buffers); share 3.28% and reach over the free spares 804.5 to 932.5 um (release 2.2: 201 to 804 um), both failing as listed in signoff/pending; the partition's check passes as at release 2.2
 
 The new registers' clock arrivals after the ``clk`` port are 2.51 to 2.69 ns at the slow corner and 1.08 to 1.16 ns at the fast corner, within the range of the top's registers.
 
@@ -92,6 +92,6 @@ Open
 ----
 
 - The seven new registers are outside the scan chains, so the top is not fully scanned.
-- The top's spare share and reach miss their bars, as at release 2.2. After the ECO the free spares lie further from the clock-tree buffers up the channel between partitions 2 and 3 (up to 932.5 um).
+- The top's spare share and reach miss their bars, as at release 2.2. After the ECO the free spares lie further from the clock-tree buffers up the channel between partitions 2 and 3 (804.5 to 932.5 um by kind).
 - The partition's extra bench does not count at a release, so the release bars read 28 of 30 mutants in the partition.
 - Density, fill's timing effect and pin access on the abstract were not checked.

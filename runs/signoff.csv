@@ -16,6 +16,23 @@ frome_tic,setup_slack_ns,0.365536
 frome_tic,synth_cells,6892
 frome_tic,timed_endpoints,13225
 frome_tic,wire_length_um,823568
+frome_tic_phase_bypass,bench_cycles,4532
+frome_tic_phase_bypass,bench_latency_cycles,12
+frome_tic_phase_bypass,bench_latency_spread_cycles,0
+frome_tic_phase_bypass,bench_samples_per_cycle,4
+frome_tic_phase_bypass,cell_area_um2,185279
+frome_tic_phase_bypass,core_area_um2,4.86279e+06
+frome_tic_phase_bypass,die_area_um2,4.90685e+06
+frome_tic_phase_bypass,excepted_endpoints,2730
+frome_tic_phase_bypass,exceptions,27
+frome_tic_phase_bypass,hold_slack_ns,0.076034
+frome_tic_phase_bypass,max_delays_ns,7.5
+frome_tic_phase_bypass,period_ns,7.5
+frome_tic_phase_bypass,power_mw,167.666
+frome_tic_phase_bypass,setup_slack_ns,0.36377
+frome_tic_phase_bypass,synth_cells,6993
+frome_tic_phase_bypass,timed_endpoints,13267
+frome_tic_phase_bypass,wire_length_um,836855
 ftic_phase,bench_cycles,4532
 ftic_phase,bench_latency_cycles,12
 ftic_phase,bench_latency_spread_cycles,0

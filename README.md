@@ -8,13 +8,13 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 Closed at release 2.3, each with its run:
 
-- The per-phase bypass. The ECO'd top gives SIGNOFF PASS against the release 2.2 database (signoff/frome_tic.phase_bypass.toml): `equiv` proves its netlist equal to the patched RTL's synthesis, `frozen` finds no cell added, moved, resized or removed and 94 nets rerouted, and setup and hold read +0.364 and +0.076 ns (2.2: +0.366 and +0.075 ns). The bench case `phase_bypass` fails on the frozen RTL at its first per-phase write and passes on the patched RTL, and 26 of 30 mutants are caught there (the same four survivors). The change takes 34 spares. Record run at 8f109a9.
-- The rebuild. `make signoff` rebuilds both levels as release 2.2, applies the patch and the ECO, and signs off the partition and the ECO'd top with the own checks (runs/release_2.3.rst). The hand-off's top views come from the ECO'd database.
+- The per-phase bypass. The ECO'd top gives SIGNOFF PASS against the release 2.2 database (signoff/frome_tic.phase_bypass.toml): `equiv` proves its netlist equal to the patched RTL's synthesis, `frozen` finds no cell added, moved, resized or removed and 94 nets rerouted, and setup and hold read +0.364 and +0.076 ns (2.2: +0.366 and +0.075 ns). The bench case `phase_bypass` fails on the frozen RTL at its first per-phase write and passes on the patched RTL, and 26 of 30 mutants are caught there (the same four survivors). The change takes 34 spares. Release 2.3 record run: `make signoff NUM_CORES=8 SIGNOFF_RECORD=--record` with the ECO at 8f109a9 and its own checks at 9ce1b1b (70 min on the rebuilt base), then the release bars (SIGNOFF PASS for the partition and the ECO'd top, 30 and 32 passed) and the hand-off (26 read-backs passed).
+- The rebuild. `make signoff` rebuilds both levels as release 2.2 (92 min from an empty build folder at 9908516, final DEF and netlists equal to release 2.2), applies the patch and the ECO, and signs off the partition and the ECO'd top with the own checks (runs/release_2.3.rst). The hand-off's top views come from the ECO'd database, and its spare lists name each spare's output net.
 
 Open at release 2.3:
 
 - The seven new registers (`phase_bypass[3:0]` and `bypass[2:0]`) are outside the scan chains, so the top is not fully scanned (signoff/pending). With a scan mux for each, the change needs eleven muxes where the spares near the register file hold four, and every such layout tried kept nets over the antenna ratio or missed setup. The next base layers should carry scan registers in the spare clusters.
-- The top's spare clusters still miss both bars of their check, as at release 2.2, and now stand in signoff/pending: 3.28% of the standard-cell area (bar 3%), and 36 clock-tree buffers 201 to 804 um from a spare. After the ECO the free spares reach less far near the register file.
+- The top's spare clusters still miss both bars of their check, as at release 2.2, and now stand in signoff/pending: 3.28% of the standard-cell area (bar 3%), and 36 clock-tree buffers 201 to 804 um from a spare. After the ECO took 34 spares, the free ones lie 804.5 to 932.5 um from the farthest of those buffers.
 - The partition's two new bench runs are an extra bench, which sign-off counts for the mutant check but not at a release (28 of 30 at a release, 29 of 30 otherwise).
 - Density was not checked, since it needs the chip's fill, and no timing figure includes fill. No chip-level router has used the top's abstract for pin access.
 
@@ -45,7 +45,7 @@ Each figure names the run and commit that made it. runs/runs.rst has every run, 
 | Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three, flat too; 4 scan chains per partition and 6 at the top | full sign-off and flat-timing, release 2.2 record run, 45eecb9 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top on the patched RTL 97.2% and 95.3% | partition: release 2.2 record run, 45eecb9; top: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 19 of 20 with its extra bench (28 of 30 and 18 of 20 at a release); top on the patched RTL 26 of 30 and 20 of 20 (the survivors below) | partition: release 2.2 record run, 45eecb9; top: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
-| Spare cells | about 2% of the standard-cell area (1.5 to 3%), every cell within 200 um of a spare flop and of each logic kind | partition 1.92%, 180.0 um at most; top 3.28%, with 34 spares in use after the ECO and the free ones up to 932.5 um from a clock-tree buffer (missed, see above) | check-spares, partition: release 2.2 record run, 45eecb9; top: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
+| Spare cells | about 2% of the standard-cell area (1.5 to 3%), every cell within 200 um of a spare flop and of each logic kind | partition 1.92%, 180.0 um at most; top 3.28%, with 34 spares in use after the ECO and the free ones 804.5 to 932.5 um from the farthest clock-tree buffer (missed, see above) | check-spares, partition: release 2.2 record run, 45eecb9; top: release 2.3 record run (8f109a9 for the ECO, 9ce1b1b for its own checks) |
 
 The open items stand in signoff/pending: the top's spare share and reach, and the seven registers outside the scan chains. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is about 3.6% faster on the kernel MAC paths at the slow corner. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
 
