@@ -54,7 +54,7 @@ Logic difference
      - ``u_phase0/bypass`` to ``u_phase3/bypass``
      - ``bypass[p]``
 
-The comparison proves nothing. Equivalence is proved by sign-off's ``equiv``.
+The comparison proves nothing. Equivalence is proved by sign-off's ``equiv``. ``make metal-eco-top`` runs the same comparison on the ECO'd netlist against the patched synthesis, with the spare registers named as the change file chose them and scan held off, and finds no change. Against the frozen synthesis, as a bad input, the ECO'd netlist fails it with 8 changes (the bypass register, ``read_data[7:4]`` and the four partition pins).
 
 The change
 ----------
