@@ -5,8 +5,6 @@ SYNTH_PARAMS ?=
 include flow/rtl_files.mk
 include checks.mk
 include handoff.mk
-include metal_eco.mk
-include eco.mk
 
 PHASE_DIR = build/ftic_phase
 TOP_DIR = build/frome_tic
@@ -306,7 +304,7 @@ image-top:
 # CI
 SIGNOFF = signoff run -j 6
 
-ci: ci-function ci-flow ci-early check-reset-x check-reset-x-bad check-survivors eco-function
+ci: ci-function ci-flow ci-early check-reset-x check-reset-x-bad check-survivors
 
 ci-function:
 	python3 model/ftic_model.py --selftest
@@ -321,9 +319,8 @@ ci-flow: check-floorplan check-floorplan-bad check-timing-bad
 
 # SIGN-OFF
 # Both levels to GDS, the full sign-off of each, then the own checks on the
-# final databases with the flow's extracted parasitics. The per-phase bypass
-# ECO then goes onto the top's database, and the ECO'd top is signed off and
-# checked in the same way. Every step runs, and the target fails if any did.
+# final databases with the flow's extracted parasitics. Every step runs, and
+# the target fails if any did.
 # A closing run renews runs/signoff.csv with SIGNOFF_RECORD=--record.
 SIGNOFF_RECORD ?=
 SIGNOFF_FULL = signoff run -j $(NUM_CORES) $(SIGNOFF_RECORD)
@@ -338,9 +335,6 @@ signoff: phase top
 	$(MAKE) -k --no-print-directory -f checks.mk flat-timing clock-tree-report flat-timing-bad \
 		CHECK_PHASE_SPEF='build/ftic_phase/final_{corner}.spef' \
 		CHECK_TOP_SPEF='build/frome_tic/final_{corner}.spef' || status=1; \
-	$(MAKE) --no-print-directory metal-eco-top || status=1; \
-	$(SIGNOFF_FULL) signoff/frome_tic.phase_bypass.toml || status=1; \
-	$(MAKE) --no-print-directory eco-checks-top || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which a release leaves out above 10,000 cells. Each

@@ -1,9 +1,8 @@
 # HAND-OFF VIEWS
 # Folders that hold each level's final.* (the partition's also its abstract
-# and timing views), such as a saved copy of a routed layout. The top's views
-# come from its database after the per-phase bypass ECO.
+# and timing views), such as a saved copy of a routed layout.
 HANDOFF_PHASE_DIR ?= build/ftic_phase
-HANDOFF_TOP_DIR ?= build/metal_eco/frome_tic
+HANDOFF_TOP_DIR ?= build/frome_tic
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 3
 

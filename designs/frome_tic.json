@@ -70,7 +70,7 @@
       "+test=resets",
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=u_phase2.u_kernel_bank.g_half[1],u_phase1.u_history.g_slice[0] +mbist_fault_port_b +mbist_expect=240",
-      "+test=bypass_lms",
+      "+test=phase_bypass",
       "+test=conflicts",
       "+test=test_mode"
     ],

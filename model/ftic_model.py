@@ -20,6 +20,9 @@ LATENCY = 12
 FIRST_VALID_CYCLE = 13
 SYNC_DELAY = 2              # reset synchronizer stages, bypassed in test_mode
 
+# CONTROL: [0] bypass, [1] LMS enable, [7:4] bypass of phases 0 to 3
+CONTROL_BITS = 0xF3
+
 
 # ARITHMETIC
 
@@ -70,6 +73,11 @@ def add_steps(kernel, steps, half):
     for k in range(*HALVES[half]):
         result[k] = sat16(result[k] + steps[k])
     return result
+
+
+def phase_bypass(control):
+    """Bypass of each phase: CONTROL bit 0, or bit 4+p for phase p."""
+    return [(control | control >> (4 + p)) & 1 for p in range(PHASES)]
 
 
 # PACKING
@@ -225,7 +233,7 @@ class Chip:
             part = self.parts[slot]
             part.active = with_word(part.active, word, value)
         elif kind == "control":
-            self.control = action[1]
+            self.control = action[1] & CONTROL_BITS
         elif kind == "delay":
             self.delay = action[1]
         elif kind == "step":
@@ -398,7 +406,7 @@ class Chip:
                                         for part in self.parts]
         vector = rel - BYPASS_OFFSET
         if vector >= 0:
-            self.bypass_used[vector] = self.control & 1
+            self.bypass_used[vector] = phase_bypass(self.control)
         vector = rel - HISTORY_OFFSET
         if vector >= 0:
             self.write_history(vector)
@@ -420,8 +428,8 @@ class Chip:
 
     def write_history(self, vector):
         lanes = []
-        bypass = self.bypass_used[vector]
         for phase, part in enumerate(self.parts):
+            bypass = self.bypass_used[vector][phase]
             x0, x1 = self.neighbours(vector, phase)
             kernel, index = self.kernel_used[vector][phase]
             y = corrected(x0, x1, kernel, bypass)
@@ -469,6 +477,12 @@ def selftest():
           [1, 2, 3, 4, 5])
     check("power-up pattern", [v & 0xFFFF for v in filled_kernel(0xA5)],
           [0xFFB0, 0xFFD5, 0xFFFA, 0xFF1F, 0xFF44])
+
+    check("phase bypass bits", phase_bypass(0xA2), [0, 1, 0, 1])
+    check("bit 0 bypasses every phase", phase_bypass(0x21), [1, 1, 1, 1])
+    chip = Chip()
+    chip.apply(("control", 0xFFFFFFA6))
+    check("control keeps bits 7:4, 1 and 0", chip.control, 0xA2)
 
     chip = Chip()
     chip.bist = True

@@ -78,7 +78,7 @@ def read_value(chip, address):
     if address == ID:
         return model.ID_VALUE
     if address == CONTROL:
-        return chip.control & 3
+        return chip.control & 0xF3
     if address == KERNEL_INDEX:
         return chip.parts[0].active_index
     if address == STATUS:
@@ -837,7 +837,7 @@ def regs():
     case.read(LMS_STEP)
     case.write(LMS_STEP, 0x1F, effect=[("step", 0x1F)])
     case.read(LMS_STEP)
-    case.write(CONTROL, 0xFFFFFFFC, effect=[("control", 0)])
+    case.write(CONTROL, 0xFFFFFF0C, effect=[("control", 0)])
     case.read(CONTROL)
     case.write(CONTROL, 2, effect=[("control", 2)])
     case.read(CONTROL)
@@ -1073,11 +1073,15 @@ def bus():
     return case
 
 
-def bypass_lms():
-    case = Case("bypass_lms", 8, 7000)
+BYPASS_LMS_LENGTH = 7000
+
+
+def bypass_lms_steps(case):
+    """Bypass while the LMS engine runs, for bypass_lms and phase_bypass.
+    Returns the kernel set in use, its truth and the reference delay."""
     rng = case.rng
     case.reset(0, 3)
-    case.stream(0, case.length - 1, tone=0.5)
+    case.stream(0, BYPASS_LMS_LENGTH - 1, tone=0.5)
     index = 0x6B
     loaded = [random_kernel(rng, 9000) for _ in range(4)]
     truth = [[h + rng.randint(-4000, 4000) for h in kernel] for kernel in loaded]
@@ -1109,6 +1113,74 @@ def bypass_lms():
     case.read(LMS_DROPPED)
     for slot in range(4):
         for word in range(4):
+            case.read(active_address(slot, word))
+    return index, truth, delay
+
+
+def bypass_lms():
+    case = Case("bypass_lms", 8, BYPASS_LMS_LENGTH)
+    bypass_lms_steps(case)
+    case.end()
+    return case
+
+
+def control(case, value, mode="switch", lanes=(0, 1, 2, 3)):
+    """Writes CONTROL and reads it back before the next access starts."""
+    case.write(CONTROL, value, effect=[("control", value)], mode=mode,
+               lanes=lanes)
+    case.at(case.read(CONTROL)["deadline"] + 2)
+
+
+def phase_bypass():
+    case = Case("phase_bypass", 8, 16000)
+    index, truth, delay = bypass_lms_steps(case)
+    case.stream(BYPASS_LMS_LENGTH, case.length - 1, tone=0.5)
+
+    # Each phase alone, then two, then all four. Each write moves the
+    # bypass from one set of lanes to another on a single vector.
+    for phase in range(4):
+        lanes = (phase,) if phase == 0 else (phase - 1, phase)
+        control(case, 2 | 0x10 << phase, lanes=lanes)
+    control(case, 0x52, lanes=(0, 2, 3))
+    control(case, 0xA2)
+    control(case, 0xF2, lanes=(0, 2))
+
+    # Bit 0 with phase bits. Lanes that one cause leaves and another takes
+    # over must not move; the others switch together.
+    control(case, 0x33, mode="same")
+    control(case, 0xC2, lanes=(0, 1))
+    control(case, 0x03, lanes=(0, 1))
+    control(case, 0x22, lanes=(0, 2, 3))
+
+    # history bit 48 of a bypassed and of an unbypassed phase
+    case.at(case.cursor + 40)
+    for slot in (1, 2):
+        for word in (0, 1):
+            case.read(case.history(slot, case.cursor - 60, word))
+
+    # rst_n with phase bits set clears them; a swap shows every lane corrected
+    reset = quiet_reset(case, case.cursor + 20)
+    case.reset(reset, reset + 5)
+    case.at(reset + 10)
+    case.read(CONTROL, budget=160)
+    case.swap(index)
+    case.at(case.cursor + 60)
+    case.read(case.history(1, case.cursor - 40, 1))
+    case.read(CONTROL)
+
+    # LMS with phase 2 bypassed: its words are dropped, the others accepted
+    case.write(LMS_ACCEPTED, 0, effect=[("clear_accepted",)])
+    case.write(LMS_DROPPED, 0, effect=[("clear_dropped",)])
+    case.write(CONTROL, 0x42, effect=[("control", 0x42)], mode="switch",
+               lanes=(2,))
+    window = case.windows[-1]
+    end = case.reference_group(window["end"] + delay + 20, 0, 24, delay, truth)
+    case.at(end + 40)
+    case.read(CONTROL)
+    case.read(LMS_ACCEPTED)
+    case.read(LMS_DROPPED)
+    for slot in range(4):
+        for word in range(3):
             case.read(active_address(slot, word))
     case.end()
     return case
@@ -1439,6 +1511,7 @@ RUNS = {
     "resets": resets,
     "bus": bus,
     "bypass_lms": bypass_lms,
+    "phase_bypass": phase_bypass,
     "mbist": mbist,
     "mbist_fault": mbist_fault,
     "conflicts": conflicts,

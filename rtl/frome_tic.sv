@@ -81,7 +81,7 @@ module frome_tic (
   logic [3:0]  partition_fail [4];
 
   logic        kernel_swap;
-  logic        bypass;
+  logic [3:0]  bypass;             // one per phase
   logic        mbist_hold;
   logic        mbist_en;
   logic        mbist_req;
@@ -132,7 +132,7 @@ module frome_tic (
     .rsp_e_out_data  (rsp_data[0]),
 
     .kernel_swap     (kernel_swap),
-    .bypass          (bypass),
+    .bypass          (bypass[0]),
     .mbist_hold      (mbist_hold),
     .mbist_en        (mbist_en),
     .mbist_req       (mbist_req),
@@ -183,7 +183,7 @@ module frome_tic (
     .rsp_e_out_data  (rsp_data[1]),
 
     .kernel_swap     (kernel_swap),
-    .bypass          (bypass),
+    .bypass          (bypass[1]),
     .mbist_hold      (mbist_hold),
     .mbist_en        (mbist_en),
     .mbist_req       (mbist_req),
@@ -234,7 +234,7 @@ module frome_tic (
     .rsp_e_out_data  (rsp_data[2]),
 
     .kernel_swap     (kernel_swap),
-    .bypass          (bypass),
+    .bypass          (bypass[2]),
     .mbist_hold      (mbist_hold),
     .mbist_en        (mbist_en),
     .mbist_req       (mbist_req),
@@ -285,7 +285,7 @@ module frome_tic (
     .rsp_e_out_data  (rsp_data[3]),
 
     .kernel_swap     (kernel_swap),
-    .bypass          (bypass),
+    .bypass          (bypass[3]),
     .mbist_hold      (mbist_hold),
     .mbist_en        (mbist_en),
     .mbist_req       (mbist_req),
@@ -314,13 +314,15 @@ module frome_tic (
   );
 
   // OUTPUT COMBINER
-  logic bypass_enable;
+  logic       bypass_enable;
+  logic [3:0] phase_bypass;
 
   ftic_combiner u_combiner (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .chain         (out_e_out[3]),
     .bypass_enable (bypass_enable),
+    .phase_bypass  (phase_bypass),
     .out_data      (out_data),
     .out_valid     (out_valid),
     .bypass        (bypass)
@@ -507,6 +509,7 @@ module frome_tic (
     .acknowledge    (acknowledge),
     .read_data      (read_data),
     .bypass_enable  (bypass_enable),
+    .phase_bypass   (phase_bypass),
     .lms_enable     (lms_enable),
     .lms_delay      (lms_delay),
     .lms_step       (lms_step),

@@ -1,12 +1,13 @@
-// Output register, out_valid and the bypass broadcast.
+// Output register, out_valid and the bypass pins of the four phases.
 module ftic_combiner (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [63:0] chain,        // P3 out_e_out
   input  logic        bypass_enable,
+  input  logic [3:0]  phase_bypass,
   output logic [63:0] out_data,
   output logic        out_valid,
-  output logic        bypass
+  output logic [3:0]  bypass
 );
 
   logic [3:0] cycle;
@@ -39,9 +40,9 @@ module ftic_combiner (
   // BYPASS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bypass <= 1'b0;
+      bypass <= '0;
     end else begin
-      bypass <= bypass_enable;
+      bypass <= phase_bypass | {4{bypass_enable}};
     end
   end
 

@@ -12,6 +12,7 @@ module ftic_regfile (
   output logic [31:0] read_data,
 
   output logic        bypass_enable,
+  output logic [3:0]  phase_bypass,
   output logic        lms_enable,
   output logic [7:0]  lms_delay,
   output logic [4:0]  lms_step,
@@ -121,7 +122,7 @@ module ftic_regfile (
   always_comb begin
     case (command_addr)
       16'h0000: register_value = ID;
-      16'h0001: register_value = {30'd0, lms_enable, bypass_enable};
+      16'h0001: register_value = {24'd0, phase_bypass, 2'd0, lms_enable, bypass_enable};
       16'h0002: register_value = {24'd0, active_index};
       16'h0003: register_value = {27'd0, refused, bist_fail, bist_done, bist_active, seq_busy};
       16'h0004: register_value = {24'd0, lms_delay};
@@ -248,6 +249,7 @@ module ftic_regfile (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bypass_enable <= 1'b0;
+      phase_bypass <= '0;
       lms_enable <= 1'b0;
       lms_delay <= 8'd32;
       lms_step <= 5'd16;
@@ -258,6 +260,7 @@ module ftic_regfile (
           16'h0001: begin
             bypass_enable <= command_wdata[0];
             lms_enable <= command_wdata[1];
+            phase_bypass <= command_wdata[7:4];
           end
           16'h0003: begin
             if (command_wdata[4]) begin
