@@ -67,7 +67,7 @@
       "+test=bus",
       "+test=swap",
       "+test=regs",
-      "+test=resets",
+      "+test=resets +port_resets",
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=u_phase2.u_kernel_bank.g_half[1],u_phase1.u_history.g_slice[0] +mbist_fault_port_b +mbist_expect=240",
       "+test=phase_bypass",

@@ -48,6 +48,8 @@ OP_REG_RESET = 0x08
 OP_WRITE_ABORT = 0x09
 OP_READ_ABORT = 0x0A
 OP_READ_MARCH = 0x0B
+OP_READ_LANES = 0x0C
+OP_READ_RESET = 0x0D
 OP_END = 0xFF
 
 EVENT_RESET = 1
@@ -408,7 +410,7 @@ class Case:
             if len(found) == 1:
                 entry["data"] = found[0] & entry["other"]
             elif len(found) == 2 and entry["other"] == 0xFFFFFFFF:
-                entry["code"] = OP_READ_EITHER
+                entry["code"] = OP_READ_LANES if entry.get("lanes") else OP_READ_EITHER
                 entry["data"], entry["other"] = found
             else:
                 raise RuntimeError(
@@ -680,7 +682,7 @@ def lms():
 
 
 def lms_limits():
-    case = Case("lms_limits", 9, 13000)
+    case = Case("lms_limits", 9, 26000)
     rng = case.rng
     case.reset(0, 3)
     case.stream(0, case.length - 1, tone=0.3)
@@ -756,8 +758,52 @@ def lms_limits():
     for item in chip.log:
         if item[1] == "accept" and item[0] >= first and any(item[5]):
             raise RuntimeError("lms_limits: a step at mu 31 is not zero")
+    step_write(case)
     case.end()
     return case
+
+
+def step_write(case):
+    """Steps of one phase 0 word formed while LMS_STEP goes from 16 to 8.
+    The write starts on the same phase of reg_clk in every trial and the word
+    moves by one cycle from trial to trial, so the write lands once in each
+    cycle in which the steps are formed. Each 16-bit half of a word of the set
+    must read as after a step with the one mu or the other. Only the sample
+    words are set, so no output depends on which, and the set and the active
+    kernel are restored after each trial."""
+    rng = random.Random(26)
+    delay = 40
+    kernel = random_kernel(rng, 6000)
+    truth = [[h - rng.randint(500, 1500) for h in kernel]] * 4
+    case.write(LMS_DELAY, delay, effect=[("delay", delay)])
+    case.write(LMS_STEP, 16, effect=[("step", 16)])
+    case.quiet(case.cursor, case.length - 1)
+
+    def restore():
+        for word in range(3):
+            value = model.kernel_word(kernel, word)
+            case.write(bank_address(0, 0, word), value,
+                       effect=[("bank_word", 0, 0, word, value)])
+            case.write(active_address(0, word), value,
+                       effect=[("active_word", 0, word, value)])
+
+    restore()
+    for offset in range(-14, 1):
+        write = (case.cursor + 100) // 16 * 16
+        reference = write + offset
+        sample = reference - delay
+        for cycle in (sample - 1, sample):
+            case.adc[cycle] = [rng.choice((-1, 1)) * rng.randint(2500, 7000)
+                               for _ in range(model.PHASES)]
+        case.reference_group(reference - 16, 3, 2, delay, truth)
+        case.at(write)
+        case.write(LMS_STEP, 8)
+        case.window(reference - 2, reference + 60, [("step", 8)], mode="either")
+        case.at(reference + 60)
+        for word in range(3):
+            case.read(bank_address(0, 0, word))["lanes"] = True
+        restore()
+        case.write(LMS_STEP, 16, effect=[("step", 16)])
 
 
 def swap():
@@ -929,7 +975,7 @@ def regs():
 
 
 def resets():
-    case = Case("resets", 5, 12000)
+    case = Case("resets", 5, 17000)
     rng = case.rng
     case.reset(0, 3)
     case.stream(0, case.length - 1, tone=0.6)
@@ -1014,6 +1060,24 @@ def resets():
     case.read(LMS_STEP)
     case.read(bank_address(0, index, 3))
     case.read_kernels([(slot, index) for slot in range(4)] + [(1, spare), (0, 0)])
+
+    # A register write and then rst_n, asserted in steps of about a third of
+    # a cycle from before reg_ack rises to well after it. The writes leave the
+    # outputs alone, so the case does not depend on whether one is performed.
+    writes = ((CONTROL, 0x02, 0), (LMS_DELAY, 0x5A, model.DEFAULT_DELAY),
+              (LMS_STEP, 0x07, model.DEFAULT_STEP))
+    trial = 0
+    for after in range(16, 31):
+        for offset in (2, 7, 12):
+            address, value, reset_value = writes[trial % 3]
+            trial += 1
+            write = (case.cursor + 20) // 16 * 16
+            case.at(write)
+            case.write(address, value, budget=160)
+            reset = write + after
+            case.reset(reset, reset + 1, offset=offset)
+            case.op(OP_READ_RESET, address, reset_value, value, budget=160,
+                    start=reset + 10)
     case.end()
     return case
 
@@ -1210,7 +1274,7 @@ def stopped_run(case, offset):
 
 
 def mbist():
-    case = Case("mbist", 6, 25000)
+    case = Case("mbist", 6, 30000)
     rng = case.rng
     case.reset(0, 3)
     case.stream(0, case.length - 1, tone=0.6)
@@ -1326,6 +1390,25 @@ def mbist():
     case.read_fixed(STATUS, 0, 0x7)
     for slot in range(2):
         case.read(active_address(slot, 2))
+
+    # rst_n in the port A pass, and in the port B pass of the run that
+    # starts again after it while mbist_mode stays high
+    entry = case.op(OP_MBIST, data=1, budget=20)
+    case.effects.append((entry["start"], ("bist", True)))
+    case.poll(STATUS, 0x2, 0x2)
+    first = entry["start"] + 600
+    second = first + 2 + MARCH_PORT + 600
+    for reset, offset in ((first, 0), (second, 9)):
+        case.reset(reset, reset + 1, offset=offset)
+        case.effects.append((reset + 2, ("bist", True)))
+        case.at(reset + 60)
+        case.poll(STATUS, 0x2, 0x2)
+    leave = case.op(OP_MBIST, data=0, budget=20)
+    case.effects.append((leave["start"] + 40, ("bist", False)))
+    case.poll(STATUS, 0, 0x6)
+    case.op(OP_PINS, data=0, other=1, budget=10)
+    case.read_fixed(STATUS, 0, 0x0E)
+    case.read_fixed(MBIST_FAIL, 0)
     case.end()
     return case
 
@@ -1379,7 +1462,7 @@ def mbist_fault():
 
 
 def conflicts():
-    case = Case("conflicts", 11, 7000)
+    case = Case("conflicts", 11, 8500)
     rng = case.rng
     case.reset(0, 3)
     case.stream(0, case.length - 1, tone=0.5)
@@ -1430,6 +1513,13 @@ def conflicts():
             case.read(bank_address(slot, index, word))
             case.read(bank_address(slot, other, word))
             case.read(active_address(slot, word))
+
+    # Host reads of the entry that the partition writes as the read acts. A
+    # read acts about 16 cycles after its start in slot 0 and a cycle earlier
+    # in each slot above, so each slot's reads step across that cycle.
+    for slot in range(4):
+        for ahead in range(4 - slot, 13 - slot):
+            case.read(case.history(slot, case.cursor + ahead, ahead % 2))
     case.end()
     return case
 

@@ -21,6 +21,8 @@ module ftic_tb;
     localparam logic [7:0] OP_WRITE_ABORT = 8'h09;
     localparam logic [7:0] OP_READ_ABORT  = 8'h0A;
     localparam logic [7:0] OP_READ_MARCH  = 8'h0B;
+    localparam logic [7:0] OP_READ_LANES  = 8'h0C;
+    localparam logic [7:0] OP_READ_RESET  = 8'h0D;
     localparam logic [7:0] OP_END         = 8'hFF;
 
     // EXPECTATION FLAGS
@@ -429,6 +431,9 @@ module ftic_tb;
     logic req_sampled;
     logic [31:0] rdata_held;
     bit verbose;
+    realtime ack_rise_time;
+    realtime write_ack_time;
+    realtime reset_fall_time;
 
     initial begin
         reg_cycle = 0;
@@ -437,7 +442,22 @@ module ftic_tb;
         req_sampled = 0;
         rdata_held = 0;
         verbose = $test$plusargs("verbose");
+        ack_rise_time = 0;
+        write_ack_time = 0;
+        reset_fall_time = 0;
     end
+
+    // rst_n may fall after reg_ack rises and before the next falling edge of
+    // reg_clk, so the rise is judged when it happens.
+    always @(posedge reg_ack) begin
+        ack_rise_time = $realtime;
+        if ($realtime > 2.0 && !rst_n)
+            fail("reg_ack rose while rst_n is asserted");
+    end
+
+    always @(negedge rst_n)
+        if ($realtime > 2.0)
+            reset_fall_time = $realtime;
 
     // The host changes its pins only at falling edges, so this is the
     // request that the port saw.
@@ -453,12 +473,8 @@ module ftic_tb;
             last_reset_cycle <= reg_cycle;
         if (!reg_rst_n && reg_ack)
             fail("reg_ack is high while reg_rst_n is asserted");
-        if (reg_ack && !ack_before) begin
-            if (!req_sampled)
-                fail("reg_ack rose without a request");
-            if (!rst_n)
-                fail("reg_ack rose while rst_n is asserted");
-        end
+        if (reg_ack && !ack_before && !req_sampled)
+            fail("reg_ack rose without a request");
         if (!reg_ack && ack_before && req_sampled && reg_cycle - last_reset_cycle > 8)
             fail("reg_ack fell while the request was still high");
         if (reg_ack && ack_before && reg_rdata != rdata_held)
@@ -481,6 +497,8 @@ module ftic_tb;
         end while (!reg_ack && waited < ACK_TIMEOUT);
         if (!reg_ack)
             fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
+        if (write)
+            write_ack_time = ack_rise_time;
         result = reg_rdata;
         reg_req = 0;
         waited = 0;
@@ -506,6 +524,25 @@ module ftic_tb;
         repeat (3)
             @(negedge reg_clk);
         reg_rst_n = 1;
+    endtask
+
+    // A read after an rst_n that followed a write to the same register. A
+    // write acknowledged before rst_n fell must not be performed again, so
+    // the read gives the reset value. Otherwise the request waited and may
+    // have been performed after the release.
+    task automatic read_after_reset(input logic [15:0] address, input logic [31:0] reset_value,
+                                    input logic [31:0] written);
+        logic [31:0] result;
+        real         after;
+        after = (reset_fall_time - write_ack_time) / period_ns;
+        access(0, address, 0, result);
+        if (verbose)
+            $display("rst_n %0.1f cycles after reg_ack of the write, then %h reads %h", after, address, result);
+        if (after > 0.0 && result !== reset_value)
+            fail($sformatf("read of %h gave %h after an rst_n %0.1f cycles after reg_ack of its write, expected %h",
+                           address, result, after, reset_value));
+        else if (result !== reset_value && result !== written)
+            fail($sformatf("read of %h gave %h, expected %h or %h", address, result, reset_value, written));
     endtask
 
     // One word of count consecutive kernel sets after a March run stopped in
@@ -614,6 +651,15 @@ module ftic_tb;
                 OP_WRITE_ABORT: abort_access(1, address, data, other);
                 OP_READ_ABORT: abort_access(0, address, 0, other);
                 OP_READ_MARCH: read_march(address, options[7:4], data, other);
+                OP_READ_RESET: read_after_reset(address, data, other);
+                OP_READ_LANES: begin
+                    access(0, address, 0, result);
+                    for (int lane = 0; lane < 2; lane++)
+                        if (result[16 * lane +: 16] !== data[16 * lane +: 16]
+                            && result[16 * lane +: 16] !== other[16 * lane +: 16])
+                            fail($sformatf("read of %h gave %h, expected each half from %h or %h", address,
+                                           result, data, other));
+                end
                 default: fail($sformatf("unknown host operation %h", code));
             endcase
             if (verbose)
@@ -690,9 +736,428 @@ module ftic_tb;
         $finish;
     endtask
 
+    // REGISTER PORT PAIR
+    bit pair_done;
+    int pair_errors;
+
+    ftic_port_tb u_port_pair (
+        .clk           (clk),
+        .reg_clk       (reg_clk),
+        .enable        ($test$plusargs("port_resets")),
+        .period_ns     (period_ns),
+        .reg_period_ns (REG_PERIOD_NS),
+        .done          (pair_done),
+        .errors        (pair_errors)
+    );
+
     initial begin
-        wait (stream_done && host_done);
+        wait (stream_done && host_done && pair_done);
+        errors += pair_errors;
         finish_run();
+    end
+
+endmodule
+
+// Register port front end and register file alone, joined as at the top, for
+// resets that reach the two sides of a crossing at different times. Zero-delay
+// simulation clears every register of a reset at once, so a run here emulates
+// the skew, and the pair stands apart from dut because the bench does not
+// reach inside the design. A first trial asserts one side's reset with both clocks away from
+// an edge and records which bits of the qualified crossing data (the held
+// command, the read data) that reset moves. Later trials replay the assertion
+// just after the other side's capturing edge and hand a random subset of those
+// bits to the capturing side with their reset value just before that edge.
+// Bits that no reset moves are never altered, so the trials then run as
+// ordinary traffic.
+module ftic_port_tb (
+    input  logic clk,
+    input  logic reg_clk,
+    input  bit   enable,
+    input  real  period_ns,
+    input  real  reg_period_ns,
+    output bit   done,
+    output int   errors
+);
+
+    localparam logic [15:0] ACTIVE_WORD = 16'h300D;
+    localparam logic [31:0] WRITTEN     = 32'h5AC3_E196;
+    localparam logic [63:0] RESPONSE    = 64'hC3A5_5AF0_0F1E_2D3C;
+    localparam logic [15:0] ID_ADDRESS  = 16'h0000;
+    localparam logic [31:0] ID          = 32'h4654_4943;
+    localparam int          SUBSETS     = 3;
+    localparam int          TIMEOUT     = 400;    // reg_clk cycles
+    localparam real         MARGIN_NS   = 0.2;
+
+    // PAIR
+    logic        clk_reset_n;                     // reset pins of the pair
+    logic        reg_reset_n;
+    logic        clk_rst_n;                       // after their synchronizers
+    logic        reg_rst_n;
+    logic        scan_en;
+    logic        reg_req;
+    logic        reg_we;
+    logic [15:0] reg_addr;
+    logic [31:0] reg_wdata;
+    logic        reg_ack;
+    logic [31:0] reg_rdata;
+    logic        request;
+    logic        hold_we;
+    logic [15:0] hold_addr;
+    logic [31:0] hold_wdata;
+    logic        acknowledge;
+    logic [31:0] read_data;
+    logic [31:0] read_data_sent;
+    logic [48:0] held;
+    logic [48:0] held_seen;
+    logic [48:0] held_early;                      // bits given their reset value ahead of the edge
+    logic [48:0] held_reset;
+    logic [31:0] read_early;
+    logic [31:0] read_reset;
+
+    logic        bypass_enable;
+    logic [3:0]  phase_bypass;
+    logic        lms_enable;
+    logic [7:0]  lms_delay;
+    logic [4:0]  lms_step;
+    logic        index_write;
+    logic [7:0]  index_wdata;
+    logic        accepted_clear;
+    logic        dropped_clear;
+    logic        host_req;
+    logic [2:0]  host_op;
+    logic [1:0]  host_slot;
+    logic        host_half;
+    logic [1:0]  host_wmask;
+    logic [7:0]  host_addr;
+    logic [63:0] host_data;
+    logic        host_rsp_valid;
+    logic [2:0]  response_delay;
+
+    ftic_reset_sync u_clk_reset (
+        .clk        (clk),
+        .rst_n      (clk_reset_n),
+        .test_mode  (1'b0),
+        .rst_sync_n (clk_rst_n)
+    );
+
+    ftic_reset_sync u_reg_reset (
+        .clk        (reg_clk),
+        .rst_n      (reg_reset_n),
+        .test_mode  (1'b0),
+        .rst_sync_n (reg_rst_n)
+    );
+
+    ftic_regport u_front (.*);
+
+    assign held = {hold_we, hold_addr, hold_wdata};
+    assign held_seen = (held & ~held_early) | (held_reset & held_early);
+    assign read_data = (read_data_sent & ~read_early) | (read_reset & read_early);
+
+    ftic_regfile u_back (
+        .clk            (clk),
+        .rst_n          (clk_rst_n),
+        .scan_en        (scan_en),
+        .request        (request),
+        .hold_we        (held_seen[48]),
+        .hold_addr      (held_seen[47:32]),
+        .hold_wdata     (held_seen[31:0]),
+        .acknowledge    (acknowledge),
+        .read_data      (read_data_sent),
+        .bypass_enable  (bypass_enable),
+        .phase_bypass   (phase_bypass),
+        .lms_enable     (lms_enable),
+        .lms_delay      (lms_delay),
+        .lms_step       (lms_step),
+        .index_write    (index_write),
+        .index_wdata    (index_wdata),
+        .active_index   (8'd0),
+        .seq_busy       (1'b0),
+        .bist_active    (1'b0),
+        .bist_done      (1'b0),
+        .bist_fail      (1'b0),
+        .fail_vector    (16'd0),
+        .lms_accepted   (16'd0),
+        .lms_dropped    (16'd0),
+        .accepted_clear (accepted_clear),
+        .dropped_clear  (dropped_clear),
+        .host_req       (host_req),
+        .host_op        (host_op),
+        .host_slot      (host_slot),
+        .host_half      (host_half),
+        .host_wmask     (host_wmask),
+        .host_addr      (host_addr),
+        .host_data      (host_data),
+        .host_grant     (host_req),
+        .host_rsp_valid (host_rsp_valid),
+        .rsp_data       (RESPONSE)
+    );
+
+    // BUS
+    // Every command is granted at once, and a read answers three cycles later.
+    always_ff @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n)
+            response_delay <= '0;
+        else
+            response_delay <= {response_delay[1:0], host_req && (host_op == 3'd0 || host_op == 3'd2 || host_op == 3'd3)};
+    end
+
+    assign host_rsp_valid = response_delay[2];
+
+    // EFFECTS
+    // Bus commands and register changes of the clk side while a trial is open.
+    bit          watching;
+    int          commands;
+    logic [79:0] command;
+    int          changes;
+    logic [18:0] registers;
+    logic [18:0] registers_before;
+
+    assign registers = {bypass_enable, phase_bypass, lms_enable, lms_delay, lms_step};
+
+    always @(posedge clk) begin
+        if (watching && host_req) begin
+            commands++;
+            command = {host_op, host_slot, host_half, host_wmask, host_addr, host_data};
+        end
+        if (watching && (registers != registers_before || index_write || accepted_clear || dropped_clear))
+            changes++;
+        registers_before = registers;
+    end
+
+    // EDGES
+    realtime clk_edge;
+    realtime reg_edge;
+
+    always @(posedge clk)
+        clk_edge = $realtime;
+
+    always @(posedge reg_clk)
+        reg_edge = $realtime;
+
+    // HOST
+    task automatic fail(input string message);
+        errors++;
+        $display("BENCH FAIL: %0.3f ns: port pair: %s", $realtime, message);
+    endtask
+
+    task automatic raise(input logic write, input logic [15:0] address, input logic [31:0] data);
+        @(negedge reg_clk);
+        reg_we = write;
+        reg_addr = address;
+        reg_wdata = data;
+        reg_req = 1;
+    endtask
+
+    // Waits for reg_ack, lowers the request and waits for reg_ack to fall.
+    task automatic complete(output bit acked, output logic [31:0] result);
+        int waited;
+        waited = 0;
+        while (!reg_ack && waited < TIMEOUT) begin
+            @(negedge reg_clk);
+            waited++;
+        end
+        acked = reg_ack;
+        result = reg_rdata;
+        reg_req = 0;
+        waited = 0;
+        while (reg_ack && waited < TIMEOUT) begin
+            @(negedge reg_clk);
+            waited++;
+        end
+        if (reg_ack)
+            fail("reg_ack stays high after the request falls");
+        @(negedge reg_clk);
+    endtask
+
+    task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                          input logic [31:0] expected);
+        bit          acked;
+        logic [31:0] result;
+        raise(write, address, data);
+        complete(acked, result);
+        if (!acked)
+            fail($sformatf("no reg_ack for the access to %h", address));
+        else if (result !== expected)
+            fail($sformatf("access to %h gave %h, expected %h", address, result, expected));
+    endtask
+
+    // A moment that is at least 0.7 ns from every clock edge.
+    task automatic away_from_edges();
+        @(negedge reg_clk);
+        #1.0;
+    endtask
+
+    logic [31:0] state;
+
+    function automatic logic [31:0] random_word();
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    endfunction
+
+    // HELD COMMAND UNDER REG_RST_N
+    logic [48:0] held_moved;
+
+    task automatic find_held_bits();
+        logic [48:0] previous;
+        access(1, ACTIVE_WORD, WRITTEN, 0);
+        away_from_edges();
+        previous = held;
+        reg_reset_n = 0;
+        #0.1;
+        held_moved = held ^ previous;
+        held_reset = held;
+        repeat (3)
+            @(negedge reg_clk);
+        reg_reset_n = 1;
+        repeat (4)
+            @(negedge reg_clk);
+    endtask
+
+    // The write is performed as sent or not at all.
+    task automatic held_trial(input int edge_number, input logic [48:0] early);
+        realtime target;
+        string   text;
+        commands = 0;
+        changes = 0;
+        command = '0;
+        watching = 1;
+        raise(1, ACTIVE_WORD, WRITTEN);
+        @(posedge request);
+        target = clk_edge + edge_number * period_ns;
+        #(target - MARGIN_NS - $realtime);
+        held_early = early;
+        #(2 * MARGIN_NS);
+        reg_reset_n = 0;
+        reg_req = 0;
+        repeat (3)
+            @(negedge reg_clk);
+        reg_reset_n = 1;
+        held_early = '0;
+        repeat (40)
+            @(posedge clk);
+        watching = 0;
+        if (changes != 0 || commands > 1
+            || (commands == 1 && command !== {3'd4, 2'd3, 1'b0, 2'b10, 8'd0, WRITTEN, WRITTEN})) begin
+            text = $sformatf("reg_rst_n at clk edge %0d of the request, %0d held bits early: ", edge_number,
+                             $countones(early));
+            text = {text, $sformatf("%0d bus commands (last op %0d slot %0d half %0d mask %b address %h data %h) ",
+                                    commands, command[79:77], command[76:75], command[74], command[73:72],
+                                    command[71:64], command[63:0])};
+            fail({text, $sformatf("and %0d register changes for the write of %h to %h", changes, WRITTEN,
+                                  ACTIVE_WORD)});
+        end
+        repeat (4)
+            @(negedge reg_clk);
+        access(0, ID_ADDRESS, 0, ID);
+    endtask
+
+    // READ DATA UNDER RST_N
+    logic [31:0] read_moved;
+
+    task automatic clk_reset(input int cycles);
+        clk_reset_n = 0;
+        #(cycles * period_ns);
+        clk_reset_n = 1;
+    endtask
+
+    task automatic find_read_bits();
+        logic [31:0] previous;
+        access(0, ACTIVE_WORD, 0, RESPONSE[63:32]);
+        away_from_edges();
+        previous = read_data_sent;
+        clk_reset_n = 0;
+        #0.1;
+        read_moved = read_data_sent ^ previous;
+        read_reset = read_data_sent;
+        #(2 * period_ns);
+        clk_reset_n = 1;
+        repeat (60)
+            @(posedge clk);
+    endtask
+
+    // The read waits and is performed after the release, or is acknowledged with its own data.
+    task automatic read_trial(input int edge_number, input logic [31:0] early);
+        bit          acked;
+        logic [31:0] result;
+        realtime     target;
+        raise(0, ACTIVE_WORD, 0);
+        fork
+            complete(acked, result);
+            begin
+                @(posedge acknowledge);
+                target = reg_edge + edge_number * reg_period_ns;
+                #(target - MARGIN_NS - $realtime);
+                read_early = early;
+                #(2 * MARGIN_NS);
+                clk_reset(2);
+                read_early = '0;
+            end
+        join
+        if (!acked)
+            fail($sformatf("no reg_ack for the read of %h after rst_n at reg_clk edge %0d of the acknowledge",
+                           ACTIVE_WORD, edge_number));
+        else if (result !== RESPONSE[63:32])
+            fail({$sformatf("rst_n at reg_clk edge %0d of the acknowledge, %0d read bits early: ", edge_number,
+                            $countones(early)),
+                  $sformatf("reg_ack with %h for the read of %h, expected %h", result, ACTIVE_WORD, RESPONSE[63:32])});
+        repeat (60)
+            @(posedge clk);
+    endtask
+
+    // TRIALS
+    initial begin
+        done = 0;
+        errors = 0;
+        watching = 0;
+        commands = 0;
+        changes = 0;
+        command = '0;
+        registers_before = '0;
+        clk_edge = 0;
+        reg_edge = 0;
+        state = 32'h2602_1a6b;
+        scan_en = 0;
+        reg_req = 0;
+        reg_we = 0;
+        reg_addr = 0;
+        reg_wdata = 0;
+        held_early = '0;
+        held_reset = '0;
+        read_early = '0;
+        read_reset = '0;
+        held_moved = '0;
+        read_moved = '0;
+        clk_reset_n = 1;
+        reg_reset_n = 1;
+        #1;
+        clk_reset_n = 0;
+        reg_reset_n = 0;
+        if (!enable) begin
+            done = 1;
+        end else begin
+            repeat (3)
+                @(negedge reg_clk);
+            clk_reset_n = 1;
+            reg_reset_n = 1;
+            repeat (60)
+                @(posedge clk);
+
+            find_held_bits();
+            for (int edge_number = 1; edge_number <= 8; edge_number++)
+                for (int subset = 0; subset < SUBSETS; subset++)
+                    held_trial(edge_number, held_moved & {random_word(), random_word()});
+
+            find_read_bits();
+            for (int edge_number = 1; edge_number <= 4; edge_number++)
+                for (int subset = 0; subset < SUBSETS; subset++)
+                    read_trial(edge_number, read_moved & random_word());
+
+            $display("port pair: reg_rst_n moves %0d held bits, rst_n moves %0d read data bits, %0d errors",
+                     $countones(held_moved), $countones(read_moved), errors);
+            done = 1;
+        end
     end
 
 endmodule
