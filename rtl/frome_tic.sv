@@ -35,7 +35,6 @@ module frome_tic (
   // RESETS
   logic rst_sync_n;
   logic reg_rst_sync_n;
-  logic clk_rst_reg_n;
 
   ftic_reset_sync u_reset_sync (
     .clk        (clk),
@@ -49,14 +48,6 @@ module frome_tic (
     .rst_n      (reg_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (reg_rst_sync_n)
-  );
-
-  // The acknowledge synchronizer in reg_clk follows the clk reset, not reg_rst_n.
-  ftic_reset_sync u_clk_reset_reg_sync (
-    .clk        (reg_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (clk_rst_reg_n)
   );
 
   // PARTITION NETS
@@ -482,7 +473,6 @@ module frome_tic (
   ftic_regport u_regport (
     .reg_clk     (reg_clk),
     .reg_rst_n   (reg_rst_sync_n),
-    .clk_rst_n   (clk_rst_reg_n),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
     .reg_we      (reg_we),

@@ -43,25 +43,34 @@ module ftic_bist_collar #(
   logic [3:0] mismatch;
 
   // PIN REGISTERS
+  // The address, data and write pins have no reset, so they move only at a
+  // clock edge; rst_n stops an operation through the request alone. BIST_EN
+  // has no reset either. It passes mbist_en through a second register when it
+  // falls, so that after an rst_n assertion, which clears request and mbist_en
+  // at once, it falls two or three edges later, with no operation in the cycle
+  // before or after. Both registers hold 1 while BIST_EN is steady, so only
+  // their first register sees the assertion.
+  logic enable_first;
+
+  always_ff @(posedge clk) begin
+    enable_first <= mbist_en;
+    bist_enable <= mbist_en | enable_first;
+    bist_write <= mbist_we;
+    bist_address <= mbist_addr;
+    bist_pattern <= mbist_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b0;
-      bist_enable <= 1'b0;
       request <= 1'b0;
-      bist_write <= 1'b0;
       port_b <= 1'b0;
-      bist_address <= '0;
-      bist_pattern <= 1'b0;
       check <= 1'b0;
       clear <= 1'b0;
     end else begin
       hold <= mbist_hold;
-      bist_enable <= mbist_en;
       request <= mbist_req;
-      bist_write <= mbist_we;
       port_b <= mbist_port_b;
-      bist_address <= mbist_addr;
-      bist_pattern <= mbist_data;
       check <= mbist_check;
       clear <= mbist_clear;
     end

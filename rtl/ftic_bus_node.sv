@@ -28,6 +28,7 @@ module ftic_bus_node (
   output logic             acting,          // valid command for this slot
   output logic             bank_read,
   output logic             history_read,
+  output logic             history_hit,     // the read meets the write of its entry
   output logic             active_write,
   output logic             shadow_load,
   output logic             bank_add,
@@ -49,7 +50,6 @@ module ftic_bus_node (
   localparam logic [2:0] KBANK_ADD = 3'd6;
 
   logic        active_read;
-  logic        history_hit;
   logic        side_load;
   logic [63:0] side_value;
 
@@ -99,7 +99,7 @@ module ftic_bus_node (
   assign bank_add = acting & (upd_w_out_op == KBANK_ADD);
 
   // SIDE DATA
-  // A history read of the entry being written bypasses the macro, which would return the old entry.
+  // A history read of the entry being written takes the entry from the side register, and the macro is not read.
   assign history_hit = history_read & history_writing & (upd_w_out_addr == history_address);
   assign side_load = active_read | history_hit;
   assign side_value = active_read ? active_bits[upd_w_out_half] : history_entry;

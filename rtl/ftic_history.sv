@@ -7,6 +7,7 @@ module ftic_history (
 
   input  logic [63:0] entry,
   input  logic        history_read,   // HIST_READ acts
+  input  logic        history_hit,    // it reads the entry being written
   input  logic [7:0]  command_address,
 
   input  logic        bist_enable,
@@ -47,6 +48,7 @@ module ftic_history (
   assign writing = running & ~hold;
 
   // MACROS
+  // Port B never reads the address that port A writes in the same cycle; the bus node answers such a read.
   for (genvar s = 0; s < 2; s++) begin : g_slice
     ftic_sram_history u_sram (
       .clk           (clk),
@@ -55,7 +57,7 @@ module ftic_history (
       .write_enable  (writing),
       .write_address (write_address),
       .write_data    (entry[32 * s +: 32]),
-      .read_enable   (~hold & history_read),
+      .read_enable   (~hold & history_read & ~history_hit),
       .read_address  (command_address),
       .bist_enable   (bist_enable),
       .bist_select_a (bist_select_a),

@@ -491,23 +491,27 @@ module ftic_lms (
   logic signed [24:0] high_part;
   logic signed [33:0] round;
   logic signed [33:0] sum;
+  logic [4:0]         sum_step;
   logic signed [33:0] shifted;
   logic [15:0]        step;
 
+  // A step is rounded and shifted by one value of mu: the one held beside its sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low_part <= '0;
       high_part <= '0;
       sum <= '0;
+      sum_step <= '0;
     end else begin
       low_part <= $signed(job.error) * $signed({1'b0, phi[7:0]});
       high_part <= $signed(job.error) * $signed(phi[15:8]);
       sum <= 34'(low_part) + (34'(high_part) <<< 8) + round;
+      sum_step <= lms_step;
     end
   end
 
   assign round = (lms_step == 5'd0) ? 34'sd0 : (34'sd1 <<< (lms_step - 5'd1));
-  assign shifted = sum >>> lms_step;
+  assign shifted = sum >>> sum_step;
 
   always_comb begin
     if (shifted > 34'sd32767) begin

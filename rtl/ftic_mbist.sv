@@ -32,6 +32,7 @@ module ftic_mbist (
     STOP,
     ENABLE_OFF,
     SETTLE,
+    SETTLE_LAST,
     HOLD_OFF
   } state_t;
 
@@ -188,7 +189,7 @@ module ftic_mbist (
         end
 
         // EXIT
-        // BIST_EN falls two cycles after the last operation and the hold two cycles after BIST_EN.
+        // At the collar pins BIST_EN falls two cycles after the last operation and the hold two cycles after BIST_EN.
         STOP: begin
           mbist_done <= 1'b0;
           mbist_req <= 1'b0;
@@ -204,6 +205,9 @@ module ftic_mbist (
         end
 
         SETTLE: begin
+          state <= SETTLE_LAST;
+        end
+        SETTLE_LAST: begin
           state <= HOLD_OFF;
         end
 

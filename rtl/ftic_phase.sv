@@ -82,6 +82,7 @@ module ftic_phase #(
   logic                       command_acting;
   logic                       bank_read;
   logic                       history_read;
+  logic                       history_hit;
   logic                       active_write;
   logic                       shadow_load;
   logic                       bank_add;
@@ -241,6 +242,7 @@ module ftic_phase #(
     .hold            (hold),
     .entry           (entry),
     .history_read    (history_read),
+    .history_hit     (history_hit),
     .command_address (upd_w_out_addr),
     .bist_enable     (bist_enable),
     .bist_select_a   (bist_select_a),
@@ -282,6 +284,7 @@ module ftic_phase #(
     .acting          (command_acting),
     .bank_read       (bank_read),
     .history_read    (history_read),
+    .history_hit     (history_hit),
     .active_write    (active_write),
     .shadow_load     (shadow_load),
     .bank_add        (bank_add),

@@ -80,15 +80,27 @@ module ftic_regfile (
   );
 
   // A new rising level while an abandoned access still runs waits in pending.
+  // After a reset the level is taken from cycle 32 on. By then reg_clk has
+  // taken any acknowledge that it saw before the reset and lowered the level,
+  // so an access is not performed again, and read_data is not reloaded while
+  // reg_clk captures it.
+  logic [4:0] settle;
+  logic       ready;
+
+  assign ready = &settle;
   assign start = pending && (state == IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settle <= '0;
       request_last <= 1'b0;
       pending <= 1'b0;
     end else begin
-      request_last <= request_seen;
-      pending <= request_seen && (pending || !request_last) && !start;
+      if (!ready) begin
+        settle <= settle + 5'd1;
+      end
+      request_last <= ready && request_seen;
+      pending <= ready && request_seen && (pending || !request_last) && !start;
     end
   end
 
@@ -216,12 +228,14 @@ module ftic_regfile (
     end
   end
 
-  // An acknowledge goes only to the access of the current request level.
+  // An acknowledge goes only to the access of the current request level: not
+  // to an abandoned access that completes in the cycle in which the level is
+  // first seen, before pending is set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_seen && (acknowledge || (complete && !pending));
+      acknowledge <= request_seen && (acknowledge || (complete && !pending && request_last));
     end
   end
 
@@ -232,12 +246,9 @@ module ftic_regfile (
     .gated_clk (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= complete_data;
-    end
+  // No reset: reg_clk may capture read_data after an rst_n assertion.
+  always_ff @(posedge read_clk) begin
+    read_data <= complete_data;
   end
 
   // REGISTERS

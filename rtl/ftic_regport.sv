@@ -2,7 +2,6 @@
 module ftic_regport (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
-  input  logic        clk_rst_n,    // clk reset, released in the reg_clk domain
   input  logic        scan_en,
 
   input  logic        reg_req,
@@ -20,9 +19,8 @@ module ftic_regport (
   input  logic [31:0] read_data
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    ARM,
     REQUEST,
     ACKED,
     RELEASE
@@ -35,10 +33,11 @@ module ftic_regport (
   logic   command_clk;
   logic   rdata_clk;
 
-  // A clk reset clears the acknowledge at once, so reg_ack cannot rise while that domain is in reset.
+  // Only reg_rst_n resets this domain. An rst_n reaches it through this
+  // synchronizer alone, as a falling acknowledge.
   ftic_sync u_acknowledge_sync (
     .clk   (reg_clk),
-    .rst_n (clk_rst_n),
+    .rst_n (reg_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
@@ -47,6 +46,10 @@ module ftic_regport (
   assign capture = (state == REQUEST) && acknowledge_seen;
 
   // HELD COMMAND
+  // No reset: reg_rst_n must not move a command that the clk side may be
+  // capturing. A new command is loaded two reg_clk cycles or more after the
+  // request level falls, and the clk side stops capturing within four clk
+  // cycles of the fall.
   ftic_clock_gate u_command_gate (
     .clk       (reg_clk),
     .enable    (accept),
@@ -54,16 +57,10 @@ module ftic_regport (
     .gated_clk (command_clk)
   );
 
-  always_ff @(posedge command_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      hold_we <= 1'b0;
-      hold_addr <= '0;
-      hold_wdata <= '0;
-    end else begin
-      hold_we <= reg_we;
-      hold_addr <= reg_addr;
-      hold_wdata <= reg_wdata;
-    end
+  always_ff @(posedge command_clk) begin
+    hold_we <= reg_we;
+    hold_addr <= reg_addr;
+    hold_wdata <= reg_wdata;
   end
 
   // READ DATA
@@ -83,8 +80,8 @@ module ftic_regport (
   end
 
   // HANDSHAKE
-  // After a reg_clk reset the clk side may still hold the acknowledge of an
-  // abandoned access, so a new request is raised only once it has fallen.
+  // The request level falls when the acknowledge is taken, so that a reset of
+  // the clk side after it cannot make the same level look like a new request.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       state <= IDLE;
@@ -94,29 +91,19 @@ module ftic_regport (
       case (state)
         IDLE: begin
           if (reg_req) begin
-            if (acknowledge_seen) begin
-              state <= ARM;
-            end else begin
-              request <= 1'b1;
-              state <= REQUEST;
-            end
-          end
-        end
-        ARM: begin
-          if (!acknowledge_seen) begin
             request <= 1'b1;
             state <= REQUEST;
           end
         end
         REQUEST: begin
           if (acknowledge_seen) begin
+            request <= 1'b0;
             reg_ack <= 1'b1;
             state <= ACKED;
           end
         end
         ACKED: begin
           if (!reg_req) begin
-            request <= 1'b0;
             state <= RELEASE;
           end
         end

@@ -39,7 +39,7 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, and clears registers of that domain alone; the other domain sees an assertion only as a falling request or acknowledge level, through that level's synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -65,12 +65,12 @@ reason = "acknowledge level of the four-phase register handshake, clk to reg_clk
 [[crossing]]
 scheme = "qualified"
 from = ["hold_we", "hold_addr", "hold_wdata"]
-reason = "held stable while the request level is high; clk captures them only after the synchronized request rises"
+reason = "no reset; loaded only when reg_clk takes a new request, two reg_clk cycles (80 ns) or more after the request level falls, and clk captures them only while its synchronized request is high, up to four clk cycles (30 ns) after the fall"
 
 [[crossing]]
 scheme = "qualified"
 from = ["read_data"]
-reason = "held stable while the acknowledge level is high; reg_clk captures it only after the synchronized acknowledge rises"
+reason = "no reset; once the acknowledge rises it is loaded again only by the access of a later request level, or after an rst_n by an access taken from cycle 32 after the release; reg_clk captures it after the synchronized acknowledge rises, at most three reg_clk cycles (120 ns) after the acknowledge"
 
 # POWER
 # The chip grid feeds each TopMetal2 strap at its west and east ends, 10 um

@@ -4,7 +4,7 @@ set core_margin {4.8 3.78}
 set west_band 20.0                ;# tie cells of partition 0's west inputs
 set north_band 30.0               ;# sub-ADC port buffers
 set south_band 100.0
-set partition_channel 40.32       ;# 40 um, rounded up to the site width
+set partition_channel 39.84       ;# at most 40 um, a whole number of sites
 set partition_halo 2.0
 set partition_master ftic_phase
 set min_east_end 150.0
