@@ -432,7 +432,7 @@ March C- runs on all 16 macros at once, port A of every macro and then port B of
    * - Item
      - Behaviour
    * - Entry
-     - ``mbist_mode`` rises and stays high, with ``rst_n`` released and ``test_mode`` and ``scan_en`` low. The pin has its own synchronizer
+     - ``mbist_mode`` rises and stays high, with ``rst_n`` released and ``test_mode`` and ``scan_en`` low. A release of ``rst_n`` with ``mbist_mode`` high starts a run in the same way. The pin has its own synchronizer
    * - Run time
      - ``mbist_done`` rises on the 5,148th rising edge of ``clk``, counting the first edge that samples ``mbist_mode`` high as the first, about 38.6 us at 7.5 ns (counted from the RTL of ``ftic_mbist`` at 2d3ee06, which is unchanged up to 4a6698e)
    * - Done and fail

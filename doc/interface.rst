@@ -307,7 +307,7 @@ Within a half, coefficient 3·half+i sits in bits 16i+15 to 16i of ``data``. Bit
 
 A read returns on ``rsp_*`` exactly 11 cycles after the top's command register issues it, whatever the slot, so responses leave in the order of issue and never collide. Slot p acts 4-p cycles after issue, has read data registered two cycles later, and holds it for 2p further cycles before it enters the response chain. The response bus has ``valid`` and 64 bits of ``data``.
 
-The LMS engine's two ``KBANK_ADD`` commands are granted on consecutive cycles, ahead of any other request, and the arbiter then issues nothing for two cycles, so no bank command meets the writes that the pair causes.
+The LMS engine's two ``KBANK_ADD`` commands are granted on consecutive cycles, ahead of any other request, and BIST never stops the arbiter between the two halves of a pair. The arbiter then issues nothing for two cycles, so no bank command meets the writes that the pair causes.
 
 A command acts on the state held in its acting cycle, and a write takes effect at the end of that cycle. When several changes reach the active kernel on one edge, a swap comes first and takes the shadow as it leaves that edge (a load or step landing then included), then a ``KBANK_ADD`` step, then an ``ACTIVE_WRITE``. While the response bus carries no response its data is don't-care.
 
@@ -338,7 +338,7 @@ Each partition writes one 64-bit entry every cycle. The entry of the sample that
    * - 63:50
      - Zero
 
-Cycle m counts from 0 at the first edge after the synchronized ``rst_n`` is released. Entries of vector 0 carry valid 0. While BIST runs the history is not written.
+As in the plan ("Pipeline"), cycle 0 ends with the third rising edge of ``clk`` after ``rst_n`` rises (the first in ``test_mode``). Entries of vector 0 carry valid 0, and in an entry with valid 0 every field other than valid and bits 63:50 is free. While BIST runs the history is not written.
 
 Register port
 -------------
@@ -416,6 +416,8 @@ Addresses are word addresses. Reads of unmapped addresses return 0 and writes to
      - 0
      - [3:2] slot, [1:0] 32-bit word of the kernel
 
+Register bits that the table does not name read as zero, and writes to them are ignored.
+
 Phase p is bypassed when ``CONTROL`` bit 0 or bit 4+p is set. A bypassed phase puts sat16(4·x) on its lane, sets the bypass bit of its history entries, and so has its reference words dropped and counted by the LMS engine (plan, "LMS update"). The other phases are corrected and adapt as before.
 
 Word w of a kernel is the 32-bit word w[0] of half w[1]. Word 0 holds coefficients 0 and 1 (bits 15 to 0 and 31 to 16), word 1 holds coefficient 2 in bits 15 to 0, word 2 holds coefficients 3 and 4, and word 3 is empty. Bits that no coefficient occupies read as zero, and writes to them are ignored. Bank, history and active kernel accesses travel over the update bus, so they take about 15 cycles of ``clk`` beyond the handshake.
@@ -464,7 +466,7 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every ``clk`` register returns to its reset value: the pipeline, the partitions, the LMS engine, the sequencer, BIST and the register file. ``out_valid`` falls at once and rises again 13 cycles after the release. The kernel bank keeps its contents. A bank write due on the first edge after ``rst_n`` is asserted is lost, or, if ``rst_n`` falls within the macro's setup and hold window of that edge, may be done or damage the word being written, and no other word. The history keeps its contents too, apart from entries 249 to 255, which the first seven cycles after the release rewrite with valid 0, as they do every entry before the first valid vector, and one entry that a history write can damage in the same way. The LMS engine takes no reference word until the host swaps to a kernel set again (plan, "LMS update"). A register request waits, without ``reg_ack``, until the ``clk`` domain is out of reset, and is then performed
+     - Every ``clk`` register returns to its reset value: the pipeline, the partitions, the LMS engine, the sequencer, BIST and the register file. ``out_valid`` falls at once and rises again in cycle 13 (plan, "Pipeline"). The kernel bank keeps its contents. A bank write due on the first edge after ``rst_n`` is asserted is lost, or, if ``rst_n`` falls within the macro's setup and hold window of that edge, may be done or damage the word being written, and no other word. The history keeps its contents too, apart from entries 249 to 255, which the first seven cycles after the release rewrite with valid 0, as they do every entry before the first valid vector, and one entry that a history write can damage in the same way. The LMS engine takes no reference word until the host swaps to a kernel set again (plan, "LMS update"). A register request waits, without ``reg_ack``, until the ``clk`` domain is out of reset, and is then performed
    * - ``reg_rst_n`` alone
      - The register port front end returns to idle and ``reg_ack`` falls. An access that the ``clk`` side has already started completes there, and its acknowledge is discarded. The sample path is not disturbed
    * - both

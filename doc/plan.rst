@@ -87,7 +87,7 @@ The partition is a fixed pipeline with no stall. Edge k is the k-th rising edge 
    * - 12
      - combiner register, ``out_data``
 
-The word on ``adcP_data`` in cycle m appears on lane P of ``out_data`` in cycle m+12, for every phase. The latency is 12 cycles against the bound of 13, and the spread between phases is zero. The kernel is read by the one stage at edge 5, so every product of a vector uses the same kernel, and a vector whose edge 5 follows a swap or an active-kernel write uses the new coefficients. Bypass is sampled at edge 8.
+The word on ``adcP_data`` in cycle m appears on lane P of ``out_data`` in cycle m+12, for every phase. The latency is 12 cycles against the bound of 13, and the spread between phases is zero. The kernel is read by the one stage at edge 5, so every product of a vector uses the same kernel, and a vector whose edge 5 follows a swap or an active-kernel write uses the new coefficients. Bypass is sampled at edge 8, and a change of ``CONTROL`` bits 0 and 7:4 applies from the vector whose edge 8 is the third rising edge after the register changes.
 
 The wrap register captures phase 3's ``smp_e_out`` (the truncated word of phase 3) at the east end. Its output crosses partitions 3, 2 and 1 as a feedthrough and reaches the edge-2 register of partition 0 in one cycle. No stage can be added on that path, and the partition budget gives each crossing 1.0 ns.
 
@@ -138,18 +138,18 @@ LMS update
 
 The reference ADC measures one composite sample in every 61. The word for sample n = 4m+p arrives on ``ref_data`` exactly D cycles after x[n] was on ``adcP_data``, with D in ``LMS_DELAY``. Because 61 = 4·15+1, consecutive words land on phases 0, 1, 2 and 3 with gaps of 15, 15, 15 and 16 cycles, and the word after a 16-cycle gap is always phase 0.
 
-When ``CONTROL[1]`` is set, the engine takes each word as follows. Clearing ``CONTROL[1]`` also clears the phase lock, so the first word after adaptation is enabled again is treated like the first word after a reset.
+When ``CONTROL[1]`` is set, the engine takes each word as follows. Clearing ``CONTROL[1]`` also clears the phase lock, so the first word after adaptation is enabled again is treated like the first word after a reset. Words already taken when the bit is cleared still go on through the steps below.
 
 #. Phase. A gap of 16 cycles since the previous word sets phase 0 and locks the engine. A gap of 15 when locked advances the phase by one, unless the previous phase was 3. Any other gap, and the first word after a reset, unlocks the engine. A word that arrives unlocked is dropped.
-#. Sample. The word arriving in cycle a belongs to cycle m = a - D, history address m mod 256, partition p. The word is dropped unless a kernel has been loaded since the last reset or BIST run and vector m used it (see below), and every word is dropped while BIST is active.
+#. Sample. The word arriving in cycle a belongs to cycle m = a - D, history address m mod 256, partition p, with D the value of ``LMS_DELAY`` in cycle a. The word is dropped unless a kernel has been loaded since the last reset or BIST run and vector m used it (see below), and every word is dropped while BIST is active.
 #. History read. The engine issues ``HIST_READ`` through the arbiter in some cycle t. It drops the word instead if t - m is above 255 or below 5+p, since the entry would then be overwritten, or not yet written, when the read reaches the macro.
 #. Entry. The word is dropped if the entry has valid 0 or bypass 1. Adaptation therefore stops during bypass, when the output carries the uncorrected distortion that no kernel change could remove, and the kernels stay as they were.
-#. Step. From t0 and t1 of the entry the engine forms φ exactly as the partition did. With e = ref - y (17 bits), the step of coefficient k is sat16((e·φ_k + 2^(mu-1)) >>> mu), or sat16(e·φ_k) for mu = 0, with mu in ``LMS_STEP``.
+#. Step. From t0 and t1 of the entry the engine forms φ exactly as the partition did. With e = ref - y (17 bits), the step of coefficient k is sat16((e·φ_k + 2^(mu-1)) >>> mu), or sat16(e·φ_k) for mu = 0, where mu is the value of ``LMS_STEP`` when the step is formed. An update formed across a write of ``LMS_STEP`` can therefore mix the two values.
 #. Write-back. The engine sends two ``KBANK_ADD`` commands (halves 0 and 1) to kernel set i of partition p, where i is the entry's kernel index. The partition adds each step with saturation, h_k = sat16(h_k + step_k), to the bank, and also to the active and shadow kernels where their index is i. ``LMS_ACCEPTED`` counts the update.
 
 After a reset the active kernel is zero, and after a BIST run it is still the kernel from before the run, while the bank holds its power-up contents or the zeros of March C-. In neither case does the set that the active index names hold the kernel in use, and an update would add its step to that set and to the active kernel. The engine therefore waits for a kernel to be loaded. The first ``kernel_swap`` after the release of ``rst_n`` or the end of BIST marks it loaded, on the edge at which the partitions take the swap. If ``kernel_swap`` is high in cycle s, vector s-2 is the first to use the new kernel, and a word is taken only if m is s-2 or later. Until that swap every word is dropped. The host must therefore load a set and write ``KERNEL_INDEX`` after every reset and every BIST run, completed or stopped, before adaptation starts. Later swaps do not restart the rule, and a write to the active kernel does not mark it loaded. No swap can take effect before vector 1, so the rule also drops every word whose history entry was written before the release of ``rst_n``, or before the end of BIST.
 
-With no other request on the bus the schedule is fixed, which the reference model follows cycle by cycle. For a word on ``ref_data`` in cycle a, the engine registers it in cycle a+1 and issues ``HIST_READ`` in cycle a+2. The entry reaches the engine in cycle a+13. The engine forms the five steps in the next ten cycles and issues the ``KBANK_ADD`` of half 0 in cycle a+24 and of half 1 in cycle a+25. Partition p reads the bank in cycle a+28-p for half 0 and writes it in cycle a+30-p, so the active kernel holds the new half 0 from cycle a+31-p and the new half 1 from cycle a+32-p. The first vector to use the new half 0 is therefore vector a+27-p. When a request of higher priority holds the bus, each issue waits, and the later cycles move with it.
+With no other request on the bus the schedule is fixed, which the reference model follows cycle by cycle. For a word on ``ref_data`` in cycle a, the engine registers it in cycle a+1 and issues ``HIST_READ`` in cycle a+2. The entry reaches the engine in cycle a+13. The engine forms the five steps in the next ten cycles and issues the ``KBANK_ADD`` of half 0 in cycle a+24 and of half 1 in cycle a+25. Partition p reads the bank in cycle a+28-p for half 0 and writes it in cycle a+30-p, so the active kernel holds the new half 0 from cycle a+31-p and the new half 1 from cycle a+32-p. The first vector to use the new half 0 is therefore vector a+27-p. An entry that waits for the update stage starts its steps in the cycle in which the earlier pair's second half is granted, and the first half of its pair is issued 11 cycles later. When the engine's history read and its first ``KBANK_ADD`` are ready in the same cycle, the read goes first. When a request of higher priority holds the bus, each issue waits, and the later cycles move with it.
 
 While ``CONTROL[1]`` is clear, reference words are ignored: they are not counted and do not move the phase tracking. The first word after a reset, or after adaptation is enabled, is dropped and counted. Every drop increments ``LMS_DROPPED``. The engine has at most two history reads in flight and one update being formed. A word that would need a third read waits, and an entry that finds the update stage and its one waiting place busy is dropped. While BIST is active, every word, waiting word, returning entry and update not yet issued is dropped and counted once. It completes one update in about 25 cycles, well within the 61 cycles before the same partition's next word, and its throughput is one update per 15 cycles.
 
@@ -165,7 +165,7 @@ Memory BIST
 
 ``ftic_mbist`` runs March C- ({⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}, "Test and yield", section "March tests") on all 16 macros at once. It covers port A of every macro, and then port B of the history macros. Each partition compares its own read data with the expected pattern and holds a sticky fail bit per macro.
 
-The macros allow no access in the cycle before and the cycle after BIST_EN changes. ``mbist_mode`` is therefore synchronized first. The controller then stops the arbiter, waits 16 cycles for the update bus and any ``KBANK_ADD`` write to drain, and raises ``mbist_hold``, which stops every functional access of the macros. With ``mbist_hold`` raised in cycle h, ``mbist_en`` rises in h+1, the fail bits are cleared in h+2 and the first March C- operation is on the partition pins in h+3. Every collar pin is registered once in the partition, so the macros see BIST_EN change two cycles before their first BIST access. The elements whose direction is free run upward, so March C- takes 2,560 operations on each port. ``mbist_done`` rises with ``mbist_fail`` seven cycles after the last read leaves the controller. When ``mbist_mode`` falls, the operations stop, ``mbist_en`` falls two cycles later, and ``mbist_hold`` falls and the arbiter resumes two cycles after that. ``mbist_done`` falls as the exit starts, and a fall of ``mbist_mode`` in mid-run takes the same exit. A run stopped that way leaves the macros partly written: an ascending run of addresses holds the pattern of the element that was stopped, and the rest keep what they held. ``STATUS[3]`` is cleared when a run starts, and ``MBIST_FAIL`` and ``STATUS[3]`` are loaded only when a run completes, so a stopped run leaves ``STATUS[3]`` at zero, ``MBIST_FAIL`` with the result of the last completed run, and ``mbist_done`` low. BIST overwrites the kernel bank and the history, so the host reloads the kernel sets afterwards, and the LMS engine drops every reference word until the host has swapped to a set again. This also covers a stopped run, which leaves some history entries from before the run in place.
+The macros allow no access in the cycle before and the cycle after BIST_EN changes. ``mbist_mode`` is therefore synchronized first. A run starts on a rise of the pin, or on a release of ``rst_n`` while the pin is high. The controller then stops the arbiter, waits 16 cycles for the update bus and any ``KBANK_ADD`` write to drain, and raises ``mbist_hold``, which stops every functional access of the macros. With ``mbist_hold`` raised in cycle h, ``mbist_en`` rises in h+1, the fail bits are cleared in h+2 and the first March C- operation is on the partition pins in h+3. Every collar pin is registered once in the partition, so the macros see BIST_EN change two cycles before their first BIST access. The elements whose direction is free run upward, so March C- takes 2,560 operations on each port. ``mbist_done`` rises with ``mbist_fail`` seven cycles after the last read leaves the controller. When ``mbist_mode`` falls, the operations stop, ``mbist_en`` falls two cycles later, and ``mbist_hold`` falls and the arbiter resumes two cycles after that. ``mbist_done`` falls as the exit starts, and a fall of ``mbist_mode`` in mid-run takes the same exit. A run stopped that way leaves the macros partly written: an ascending run of addresses holds the pattern of the element that was stopped, and the rest keep what they held. ``STATUS[3]`` is cleared when a run starts, and ``MBIST_FAIL`` and ``STATUS[3]`` are loaded only when a run completes, so a stopped run leaves ``STATUS[3]`` at zero, ``MBIST_FAIL`` with the result of the last completed run, and ``mbist_done`` low. BIST overwrites the kernel bank and the history, so the host reloads the kernel sets afterwards, and the LMS engine drops every reference word until the host has swapped to a set again. This also covers a stopped run, which leaves some history entries from before the run in place.
 
 Clocks, resets and modes
 ------------------------
