@@ -22,7 +22,7 @@ export STAGE_PARAMS = $(SYNTH_PARAMS) $(ABC_DELAY_PS)
 .PHONY: synth-phase floorplan-phase scan-phase pdn-phase place-phase cts-phase grt-phase route-phase \
 	route-spef-phase eco-phase final-phase gds-phase timing-phase abstract-phase phase synth-top floorplan-top pdn-top place-top \
 	cts-top grt-top route-top route-spef-top eco-top final-top gds-top timing-top top check-timing-bad \
-	check-floorplan check-floorplan-bad image-phase image-top image-spares ci ci-function ci-flow ci-early signoff signoff-extra-rules clean-phase clean-top
+	check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad image-phase image-top image-spares ci ci-function ci-flow ci-early signoff signoff-extra-rules clean-phase clean-top
 
 # PARTITION
 synth-phase:
@@ -183,6 +183,20 @@ check-timing-bad: place-phase
 	echo "check-timing-bad: unbounded and unheld inputs fail, the bounded one passes"
 
 # TOP
+# The channels between partitions on the top's floorplan, and the same check
+# on a copy whose last partition is moved east by one site, which must fail
+# on that channel alone.
+check-floorplan-top: floorplan-top
+	FLOORPLAN_DB=$(TOP_DIR)/floorplan.odb $(OPENROAD) scripts/check_floorplan_top.tcl > $(TOP_DIR)/reports/check_floorplan.txt 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)|Error" $(TOP_DIR)/reports/check_floorplan.txt; exit $$status
+
+check-floorplan-top-bad: floorplan-top
+	@FLOORPLAN_DB=$(TOP_DIR)/floorplan.odb FLOORPLAN_SHIFT=0.48 $(OPENROAD) scripts/check_floorplan_top.tcl \
+		> $(TOP_DIR)/reports/check_floorplan_bad.txt 2>&1 && { echo "a 40.32 um channel passed the check"; exit 1; }; \
+	test "$$(grep -c '^FAIL' $(TOP_DIR)/reports/check_floorplan_bad.txt)" = 1 \
+		&& grep '^FAIL channel/u_phase2:' $(TOP_DIR)/reports/check_floorplan_bad.txt \
+		|| { echo "the check did not fail on the last channel alone"; exit 1; }
+
 synth-top:
 	LEVEL_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" ABC_DELAY_PS=$(ABC_DELAY_PS) \
 	$(STAGE) $(TOP_DIR) synth $(TOP_DIR)/synth.v $(TOP_RTL) flow/frome_tic/synth.tcl flow/abc.script flow/stage.sh -- \
@@ -329,7 +343,7 @@ signoff: phase top
 	@status=0; \
 	$(SIGNOFF_FULL) signoff/ftic_phase.toml || status=1; \
 	$(SIGNOFF_FULL) signoff/frome_tic.toml || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-top check-floorplan-top-bad || status=1; \
 	$(MAKE) -k --no-print-directory -f checks.mk check-scan-shift check-reset-x \
 		check-antenna-strict check-antenna-strict-bad check-spares check-spares-bad || status=1; \
 	$(MAKE) -k --no-print-directory -f checks.mk flat-timing clock-tree-report flat-timing-bad \

@@ -124,5 +124,5 @@ The plan for the per-phase bypass, a metal-only change of the release 2.2 top, w
    * - 20
      - Putting the interface change into the eco/ patch would leave the committed interface note with the old ``CONTROL`` map, which the chip team reads, while the integration notes describe the new one
      - minor
-     - doc/interface.rst is edited in place, with the new bits marked as added by release 2.3. Only the RTL, the model and the bench change through the patch
+     - doc/interface.rst is edited in place. Only the RTL, the model and the bench change through the patch
      - None. The ``phase_bypass`` case follows the edited note

@@ -377,10 +377,10 @@ Both resets are low active, asserted asynchronously and released through a two-s
      - First access after the release
    * - ``rst_n`` alone
      - Every ``clk`` register returns to its reset value, and ``out_valid`` falls at once. The kernel bank and the history keep their contents, but a bank or history write that meets the assertion can be lost or damage the one word being written. The active kernel is zero, so the output is the uncorrected sample until a kernel is loaded
-     - Sub-ADC words are taken from cycle 0, which ends with the third rising edge of ``clk`` after ``rst_n`` rises (the first in ``test_mode``), and ``out_valid`` rises in cycle 13. Reference words are ignored until the synchronizer has released. A register request is accepted in the first ``clk`` cycle after the release, and one made during the reset waits without ``reg_ack`` and is then performed. The LMS engine adapts only after the host has written ``KERNEL_INDEX``
+     - Sub-ADC words are taken from cycle 0, which ends with the third rising edge of ``clk`` after ``rst_n`` rises (the first in ``test_mode``), and ``out_valid`` rises in cycle 13. Reference words are ignored until the synchronizer has released. The ``clk`` side takes register requests from cycle 32. One made during the reset or before cycle 32 waits without ``reg_ack`` and is then performed. The LMS engine adapts only after the host has written ``KERNEL_INDEX``
    * - ``reg_rst_n`` alone
-     - The register port front end returns to idle and ``reg_ack`` falls. An access that the ``clk`` side has already started completes there, and its acknowledge is discarded. The sample path is not disturbed
-     - A request raised in the first ``reg_clk`` cycle after the release is accepted normally, since the host holds it until ``reg_ack``. If the ``clk`` side still holds the acknowledge of the abandoned access, the new request waits until it falls
+     - The register port front end returns to idle and ``reg_ack`` falls. An access that the ``clk`` side has already started completes there as the host sent it, and its acknowledge is discarded. The sample path is not disturbed
+     - A request raised in the first ``reg_clk`` cycle after the release is accepted normally, since the host holds it until ``reg_ack``. If the ``clk`` side is still completing the abandoned access, the new one waits there until it has finished
    * - both
      - As each alone
      - As each alone
@@ -434,13 +434,15 @@ March C- runs on all 16 macros at once, port A of every macro and then port B of
    * - Entry
      - ``mbist_mode`` rises and stays high, with ``rst_n`` released and ``test_mode`` and ``scan_en`` low. A release of ``rst_n`` with ``mbist_mode`` high starts a run in the same way. The pin has its own synchronizer
    * - Run time
-     - ``mbist_done`` rises on the 5,148th rising edge of ``clk``, counting the first edge that samples ``mbist_mode`` high as the first, about 38.6 us at 7.5 ns (counted from the RTL of ``ftic_mbist`` at 2d3ee06, which is unchanged up to 4a6698e)
+     - ``mbist_done`` rises on the 5,148th rising edge of ``clk``, counting the first edge that samples ``mbist_mode`` high as the first, about 38.6 us at 7.5 ns (counted from the RTL of ``ftic_mbist`` at 0d9fc92)
    * - Done and fail
      - ``mbist_fail`` is set with ``mbist_done`` if any macro failed, and is valid while ``mbist_done`` is high. ``STATUS[2]``, ``STATUS[3]`` and ``MBIST_FAIL`` (bit 4p+k for macro k of partition p) give the same over the register port
    * - Exit
      - Lowering ``mbist_mode`` clears ``mbist_done``, turns the macros' BIST enable off and then resumes functional access, a few cycles after the synchronizer sees the fall
    * - Stopped run
      - Lowering ``mbist_mode`` during a run takes the same exit. ``MBIST_FAIL`` keeps the result of the last completed run
+   * - Reset during a run
+     - ``rst_n`` stops the operations at once, and BIST_EN falls two or three edges of ``clk`` later, with no operation in the cycle before or after. The macros are left as by a stopped run
    * - During and after a run
      - The sample path and ``out_valid`` keep running, host accesses to the bank, history and active kernel are refused and set ``STATUS[4]``, and the LMS engine drops every reference word. BIST overwrites the kernel bank and the history, so the host must reload the kernel sets and write ``KERNEL_INDEX`` before adaptation resumes
 

@@ -345,7 +345,7 @@ Register port
 
 The port uses a four-phase handshake in the ``reg_clk`` domain. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holding all of them until ``reg_ack`` rises. ``reg_ack`` rises when the access is done, with ``reg_rdata`` valid for a read and zero for a write. The host then lowers ``reg_req``, and ``reg_ack`` falls. The next request may start in the cycle after ``reg_ack`` is seen low.
 
-Addresses are word addresses. Reads of unmapped addresses return 0 and writes to them are ignored, as are writes to read-only registers and register bits. ``reg_rdata`` is stable while ``reg_ack`` is high. An access completes within 90 cycles of ``clk`` from ``reg_req``. A write to a register has taken effect when ``reg_ack`` rises, and a write over the update bus within 16 cycles of ``clk`` after that.
+Addresses are word addresses. Reads of unmapped addresses return 0 and writes to them are ignored, as are writes to read-only registers and register bits. ``reg_rdata`` is stable while ``reg_ack`` is high. An access completes within 90 cycles of ``clk`` from ``reg_req``, or from cycle 32 after an ``rst_n``. A write to a register has taken effect when ``reg_ack`` rises, and a write over the update bus within 16 cycles of ``clk`` after that.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,7 @@ Addresses are word addresses. Reads of unmapped addresses return 0 and writes to
      - ``CONTROL``
      - RW
      - 0
-     - [0] bypass, [1] LMS enable, [7:4] phase bypass, bit 4+p for phase p (added by release 2.3)
+     - [0] bypass, [1] LMS enable, [7:4] phase bypass, bit 4+p for phase p
    * - 0x0002
      - ``KERNEL_INDEX``
      - RW
@@ -443,7 +443,7 @@ The arbiter grants one command per cycle in this order of priority: the kernel s
    * - Host write to ``KERNEL_INDEX`` while the sequencer is busy
      - The new index is held and its load and swap start when the current one ends. A third write replaces the held index
    * - Host read of a history entry in the cycle it is written
-     - Returns the entry being written
+     - Returns the entry being written, from a register beside the macro. The macro's read port is not enabled in that cycle
    * - Reference word whose history read would meet the write of the same address, or whose entry has been overwritten
      - Dropped and counted (plan, "LMS update")
    * - Reference word after a reset or a BIST run, before the first swap, or whose sample precedes that swap
@@ -466,10 +466,10 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every ``clk`` register returns to its reset value: the pipeline, the partitions, the LMS engine, the sequencer, BIST and the register file. ``out_valid`` falls at once and rises again in cycle 13 (plan, "Pipeline"). The kernel bank keeps its contents. A bank write due on the first edge after ``rst_n`` is asserted is lost, or, if ``rst_n`` falls within the macro's setup and hold window of that edge, may be done or damage the word being written, and no other word. The history keeps its contents too, apart from entries 249 to 255, which the first seven cycles after the release rewrite with valid 0, as they do every entry before the first valid vector, and one entry that a history write can damage in the same way. The LMS engine takes no reference word until the host swaps to a kernel set again (plan, "LMS update"). A register request waits, without ``reg_ack``, until the ``clk`` domain is out of reset, and is then performed
+     - Every ``clk`` register with a reset returns to its reset value: the pipeline, the partitions, the LMS engine, the sequencer, BIST and the register file. The registers behind the macro pins and the register port's read data have none (plan, "Memories" and "Clocks, resets and modes"). ``out_valid`` falls at once and rises again in cycle 13 (plan, "Pipeline"). The kernel bank keeps its contents. A bank write due on the first edge after ``rst_n`` is asserted is lost, or, if ``rst_n`` falls within the macro's setup and hold window of that edge, may be done or damage the word being written, and no other word. The history keeps its contents too, apart from entries 249 to 255, which the first seven cycles after the release rewrite with valid 0, as they do every entry before the first valid vector, and one entry that a history write can damage in the same way. The LMS engine takes no reference word until the host swaps to a kernel set again (plan, "LMS update"). A register request waits, without ``reg_ack``, until the ``clk`` domain takes it in cycle 32, and is then performed. An access that was performed before the assertion is either acknowledged with its own read data within two ``reg_clk`` cycles of the assertion, or performed once more after the release, and never both
    * - ``reg_rst_n`` alone
-     - The register port front end returns to idle and ``reg_ack`` falls. An access that the ``clk`` side has already started completes there, and its acknowledge is discarded. The sample path is not disturbed
+     - The register port front end returns to idle and ``reg_ack`` falls. An access that the ``clk`` side has already started completes there as the host sent it, since the held command has no reset, and its acknowledge is discarded. The sample path is not disturbed
    * - both
      - As each alone
 
-No port accepts a transfer while the logic behind it is in reset. Reference words on cycles in which ``rst_n`` is asserted, or in the two cycles of its synchronizer after release, are ignored and not counted. ``ref_valid`` and the sub-ADC words are ignored while ``rst_n`` is asserted, and ``reg_ack`` never rises while either domain is in reset. A request in the first ``reg_clk`` cycle after ``reg_rst_n`` is released, or in the first ``clk`` cycle after ``rst_n`` is released, is accepted normally. In ``test_mode`` the synchronizers are bypassed, so cycle 0 ends with the first rising edge of ``clk`` after ``rst_n`` rises. ``rst_n`` then resets every ``clk`` register directly, so it may also be pulsed while ``clk`` is held between two rising edges.
+No port accepts a transfer while the logic behind it is in reset. Reference words on cycles in which ``rst_n`` is asserted, or in the two cycles of its synchronizer after release, are ignored and not counted. ``ref_valid`` and the sub-ADC words are ignored while ``rst_n`` is asserted, and ``reg_ack`` never rises while ``reg_rst_n`` is asserted. While ``rst_n`` is asserted it rises only in that case of an access performed before the assertion. A request in the first ``reg_clk`` cycle after ``reg_rst_n`` is released, or in the first ``clk`` cycle after ``rst_n`` is released, is accepted normally. In ``test_mode`` the synchronizers are bypassed, so cycle 0 ends with the first rising edge of ``clk`` after ``rst_n`` rises. ``rst_n`` then resets every ``clk`` register directly, so it may also be pulsed while ``clk`` is held between two rising edges.

@@ -122,9 +122,10 @@ The kernel bank follows the kernel's width: an 80-bit set fills a 48-bit and a 3
 
 * the update bus fields other than ``valid`` in each partition;
 * the ``KBANK_ADD`` half, address and steps, and a copy of its write strobe;
-* the read-data registers of the kernel macros, from which the ``KBANK_ADD`` write data is formed.
+* the read-data registers of the kernel macros, from which the ``KBANK_ADD`` write data is formed;
+* the BIST collar's address, data and write pins, and BIST_EN.
 
-These pins change only at a rising edge of ``clk``. A_MEN is the only pin that ``rst_n`` turns off, asynchronously, through the reset registers of ``valid`` and of the write strobe. The macro then sees a stable address and data while its enable falls, so an assertion of ``rst_n`` can at worst lose or damage the word being written, never another word. The read and write enables are decoded from the operation alone and are qualified by A_MEN. The history macros keep their reset registers, because the LMS engine reads no entry that was written before the last reset (see "LMS update"). A write that meets the assertion of ``rst_n`` can damage one history entry, which is rewritten within 256 cycles.
+These pins change only at a rising edge of ``clk``. A_MEN is the only pin that ``rst_n`` turns off, asynchronously, through the reset registers of ``valid`` and of the write strobe. The macro then sees a stable address and data while its enable falls, so an assertion of ``rst_n`` can at worst lose or damage the word being written, never another word. The read and write enables are decoded from the operation alone and are qualified by A_MEN. An assertion also stops a BIST operation at once, through the collar's request register, which drives the BIST port's enables. BIST_EN must not change next to an access, so the collar passes a fall of ``mbist_en`` through a second register, and BIST_EN falls two or three edges after the assertion, with no operation in the cycle before or after. The history macros keep their reset registers, because the LMS engine reads no entry that was written before the last reset (see "LMS update"). A write that meets the assertion of ``rst_n`` can damage one history entry, which is rewritten within 256 cycles.
 
 Update and response bus
 -----------------------
@@ -165,7 +166,7 @@ Memory BIST
 
 ``ftic_mbist`` runs March C- ({⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}, "Test and yield", section "March tests") on all 16 macros at once. It covers port A of every macro, and then port B of the history macros. Each partition compares its own read data with the expected pattern and holds a sticky fail bit per macro.
 
-The macros allow no access in the cycle before and the cycle after BIST_EN changes. ``mbist_mode`` is therefore synchronized first. A run starts on a rise of the pin, or on a release of ``rst_n`` while the pin is high. The controller then stops the arbiter, waits 16 cycles for the update bus and any ``KBANK_ADD`` write to drain, and raises ``mbist_hold``, which stops every functional access of the macros. With ``mbist_hold`` raised in cycle h, ``mbist_en`` rises in h+1, the fail bits are cleared in h+2 and the first March C- operation is on the partition pins in h+3. Every collar pin is registered once in the partition, so the macros see BIST_EN change two cycles before their first BIST access. The elements whose direction is free run upward, so March C- takes 2,560 operations on each port. ``mbist_done`` rises with ``mbist_fail`` seven cycles after the last read leaves the controller. When ``mbist_mode`` falls, the operations stop, ``mbist_en`` falls two cycles later, and ``mbist_hold`` falls and the arbiter resumes two cycles after that. ``mbist_done`` falls as the exit starts, and a fall of ``mbist_mode`` in mid-run takes the same exit. A run stopped that way leaves the macros partly written: an ascending run of addresses holds the pattern of the element that was stopped, and the rest keep what they held. ``STATUS[3]`` is cleared when a run starts, and ``MBIST_FAIL`` and ``STATUS[3]`` are loaded only when a run completes, so a stopped run leaves ``STATUS[3]`` at zero, ``MBIST_FAIL`` with the result of the last completed run, and ``mbist_done`` low. BIST overwrites the kernel bank and the history, so the host reloads the kernel sets afterwards, and the LMS engine drops every reference word until the host has swapped to a set again. This also covers a stopped run, which leaves some history entries from before the run in place.
+The macros allow no access in the cycle before and the cycle after BIST_EN changes. ``mbist_mode`` is therefore synchronized first. A run starts on a rise of the pin, or on a release of ``rst_n`` while the pin is high. The controller then stops the arbiter, waits 16 cycles for the update bus and any ``KBANK_ADD`` write to drain, and raises ``mbist_hold``, which stops every functional access of the macros. With ``mbist_hold`` raised in cycle h, ``mbist_en`` rises in h+1, the fail bits are cleared in h+2 and the first March C- operation is on the partition pins in h+3. Every collar pin is registered once in the partition, so the macros see BIST_EN change two cycles before their first BIST access. The elements whose direction is free run upward, so March C- takes 2,560 operations on each port. ``mbist_done`` rises with ``mbist_fail`` seven cycles after the last read leaves the controller. When ``mbist_mode`` falls, the operations stop, ``mbist_en`` falls one cycle later, and ``mbist_hold`` falls and the arbiter resumes three cycles after that. At the macros BIST_EN falls two cycles after the last operation and two cycles before the hold. ``mbist_done`` falls as the exit starts, and a fall of ``mbist_mode`` in mid-run takes the same exit. A run stopped that way leaves the macros partly written: an ascending run of addresses holds the pattern of the element that was stopped, and the rest keep what they held. ``STATUS[3]`` is cleared when a run starts, and ``MBIST_FAIL`` and ``STATUS[3]`` are loaded only when a run completes, so a stopped run leaves ``STATUS[3]`` at zero, ``MBIST_FAIL`` with the result of the last completed run, and ``mbist_done`` low. BIST overwrites the kernel bank and the history, so the host reloads the kernel sets afterwards, and the LMS engine drops every reference word until the host has swapped to a set again. This also covers a stopped run, which leaves some history entries from before the run in place.
 
 Clocks, resets and modes
 ------------------------
@@ -190,7 +191,12 @@ Clocks, resets and modes
      - 40 ns
      - One chain per domain
 
-``rst_n`` and ``reg_rst_n`` each pass a two-stage synchronizer in their own domain. The partitions take the synchronized ``rst_n`` from the top. In ``test_mode`` the synchronizers are bypassed, so the reset pins reach the registers directly. The register port crosses into ``clk`` with a request level and back with an acknowledge level, each through a two-stage synchronizer. Address and data are held stable while the request is high, so they cross as qualified data. ``mbist_mode`` has its own synchronizer.
+``rst_n`` and ``reg_rst_n`` each pass a two-stage synchronizer in their own domain. The partitions take the synchronized ``rst_n`` from the top. In ``test_mode`` the synchronizers are bypassed, so the reset pins reach the registers directly. The register port crosses into ``clk`` with a request level and back with an acknowledge level, each through a two-stage synchronizer. The request level falls when ``reg_clk`` takes the acknowledge. The held command and the read data cross as qualified data. Neither has a reset, so a reset of one domain cannot move a word that the other is capturing, and each is loaded only while the other side cannot capture it:
+
+* ``reg_clk`` loads a new command two ``reg_clk`` cycles or more after the request level falls, and ``clk`` captures the command only while its synchronized request is high, at most four ``clk`` cycles after the fall;
+* once the acknowledge rises, the read data is loaded again only by the access of a later request level. After an ``rst_n`` the ``clk`` side takes a request level from cycle 32, when ``reg_clk`` has taken any acknowledge that it saw before the reset (within three ``reg_clk`` cycles) and lowered the level, so such an access is neither performed again nor read back mixed.
+
+Each reset clears registers of its own domain alone, and the other domain sees its assertion only through the request or acknowledge synchronizer. ``mbist_mode`` has its own synchronizer.
 
 .. list-table::
    :header-rows: 1
