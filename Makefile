@@ -84,7 +84,7 @@ cts-phase: place-phase
 grt-phase: cts-phase
 	LEVEL_DIR=$(PHASE_DIR) SDC_FILE=$(PHASE_SDC) \
 	$(STAGE) $(PHASE_DIR) grt $(PHASE_DIR)/grt.odb $(PHASE_DIR)/cts.stamp $(PHASE_SDC) \
-		flow/ftic_phase/grt.tcl flow/ftic_phase/settings.tcl $(COMMON) -- \
+		flow/ftic_phase/grt.tcl flow/ftic_phase/settings.tcl flow/incremental_route.tcl $(COMMON) -- \
 		$(OPENROAD) flow/ftic_phase/grt.tcl
 	$(MAKE) --no-print-directory timing-phase STAGE_NAME=grt
 
@@ -247,7 +247,7 @@ cts-top: place-top
 grt-top: cts-top
 	LEVEL_DIR=$(TOP_DIR) PHASE_DIR=$(PHASE_DIR) SDC_FILE=$(TOP_SDC) \
 	$(STAGE) $(TOP_DIR) grt $(TOP_DIR)/grt.odb $(TOP_DIR)/cts.stamp $(TOP_SDC) \
-		flow/frome_tic/grt.tcl flow/frome_tic/settings.tcl $(COMMON) -- \
+		flow/frome_tic/grt.tcl flow/frome_tic/settings.tcl flow/incremental_route.tcl $(COMMON) -- \
 		$(OPENROAD) flow/frome_tic/grt.tcl
 	$(MAKE) --no-print-directory timing-top STAGE_NAME=grt
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/frome_tic/settings.tcl
+source $::env(FLOW_DIR)/incremental_route.tcl
 
 foreach corner {slow fast} {
   set extra_libs($corner) $::env(PHASE_DIR)/ftic_phase_$corner.lib
@@ -92,8 +93,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  end_incremental_route
 }
 
 # ANTENNAS

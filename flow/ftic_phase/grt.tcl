@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/ftic_phase/settings.tcl
+source $::env(FLOW_DIR)/incremental_route.tcl
 
 # The SRAMs' Liberty gives their inputs no slew limit, so a weak gate behind
 # a 450 fF net reached a BIST enable pin with 0.77 ns, over the table's
@@ -46,8 +47,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  end_incremental_route
 }
 
 # USEFUL SKEW
@@ -63,8 +63,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   puts "useful skew, pass $pass: $delayed registers"
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  end_incremental_route
   if { $delayed == 0 } {
     break
   }
