@@ -87,10 +87,10 @@ estimate_parasitics -global_routing
 # incremental route. Setup is repaired without removing rebuffer chains here:
 # on the global route the removal joined nets whose routes no longer met,
 # and the parasitics update stopped with GRT-0267 (net _03607_ at 39c7a85).
-repair_design -slew_margin 20 -cap_margin 20
+routed_repair repair_design -slew_margin 20 -cap_margin 20
 for {set round 0} {$round < 2} {incr round} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  routed_repair repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  routed_repair repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
   end_incremental_route

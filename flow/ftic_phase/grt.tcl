@@ -41,10 +41,10 @@ detailed_placement
 # REPAIR
 # Two rounds, since buffers from the first get their real routes, often
 # around the SRAM column, only in the incremental route.
-repair_design -slew_margin 20 -cap_margin 20
+routed_repair repair_design -slew_margin 20 -cap_margin 20
 for {set round 0} {$round < 2} {incr round} {
-  repair_setup $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  routed_repair repair_setup $setup_margin
+  routed_repair repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
   end_incremental_route
