@@ -434,6 +434,7 @@ module ftic_tb;
     realtime ack_rise_time;
     realtime write_ack_time;
     realtime reset_fall_time;
+    realtime reset_rise_time;
 
     initial begin
         reg_cycle = 0;
@@ -445,19 +446,26 @@ module ftic_tb;
         ack_rise_time = 0;
         write_ack_time = 0;
         reset_fall_time = 0;
+        reset_rise_time = 0;
     end
 
-    // rst_n may fall after reg_ack rises and before the next falling edge of
-    // reg_clk, so the rise is judged when it happens.
+    // reg_ack may rise while rst_n is asserted only for an access performed
+    // before the assertion, within two reg_clk cycles of it. rst_n may also
+    // fall just after the rise, so the rise is judged when it happens.
     always @(posedge reg_ack) begin
         ack_rise_time = $realtime;
-        if ($realtime > 2.0 && !rst_n)
-            fail("reg_ack rose while rst_n is asserted");
+        if ($realtime > 2.0 && !rst_n && $realtime - reset_fall_time > 2 * REG_PERIOD_NS)
+            fail($sformatf("reg_ack rose while rst_n is asserted, %0.1f ns after it fell",
+                           $realtime - reset_fall_time));
     end
 
     always @(negedge rst_n)
         if ($realtime > 2.0)
             reset_fall_time = $realtime;
+
+    always @(posedge rst_n)
+        if ($realtime > 2.0)
+            reset_rise_time = $realtime;
 
     // The host changes its pins only at falling edges, so this is the
     // request that the port saw.
@@ -526,10 +534,11 @@ module ftic_tb;
         reg_rst_n = 1;
     endtask
 
-    // A read after an rst_n that followed a write to the same register. A
-    // write acknowledged before rst_n fell must not be performed again, so
-    // the read gives the reset value. Otherwise the request waited and may
-    // have been performed after the release.
+    // A read after an rst_n that met a write to the same register. A write
+    // acknowledged before rst_n rose again was performed before the reset and
+    // must not be performed again, so the read gives the reset value.
+    // Otherwise the request waited and may have been performed after the
+    // release.
     task automatic read_after_reset(input logic [15:0] address, input logic [31:0] reset_value,
                                     input logic [31:0] written);
         logic [31:0] result;
@@ -538,7 +547,7 @@ module ftic_tb;
         access(0, address, 0, result);
         if (verbose)
             $display("rst_n %0.1f cycles after reg_ack of the write, then %h reads %h", after, address, result);
-        if (after > 0.0 && result !== reset_value)
+        if (write_ack_time < reset_rise_time && result !== reset_value)
             fail($sformatf("read of %h gave %h after an rst_n %0.1f cycles after reg_ack of its write, expected %h",
                            address, result, after, reset_value));
         else if (result !== reset_value && result !== written)
