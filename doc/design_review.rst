@@ -126,3 +126,38 @@ The plan for the per-phase bypass, a metal-only change of the release 2.2 top, w
      - minor
      - doc/interface.rst is edited in place. Only the RTL, the model and the bench change through the patch
      - None. The ``phase_bypass`` case follows the edited note
+   * - 21
+     - A host read of the history entry that port A writes in the same cycle is answered from the side register, but port B of both history macros is still enabled on that address, which the macro does not allow
+     - serious
+     - The bus node's hit, which steers the response, also gates the port B enable
+     - ``conflicts``: 36 reads stepped across the write of their entry
+   * - 22
+     - A write of ``LMS_STEP`` between the rounding and the shift of one step gives that step the old rounding constant and the new shift, an error of 2^(mu_old - mu_new - 1) that saturates the step for large changes
+     - serious
+     - mu is registered beside the step's sum, and the shift uses that copy
+     - ``lms_limits``: 15 writes from mu 16 to 8, one in each cycle of step forming
+   * - 23
+     - An ``rst_n`` after ``reg_ack`` but before ``reg_req`` falls clears the clk side's request edge detector while the request level is still high, so an acknowledged write is performed again after the release
+     - serious
+     - The request level falls when ``reg_clk`` takes the acknowledge, and after an ``rst_n`` the clk side takes a level only from cycle 32, when ``reg_clk`` has taken any acknowledge that it saw before the reset
+     - ``resets``: 45 writes with ``rst_n`` from 6 cycles before ``reg_ack`` to 9 after it
+   * - 24
+     - ``rst_n`` during BIST clears BIST_EN, the enables, the address and the data of the collar at once, next to a BIST access
+     - serious
+     - The collar's address, data, write and BIST_EN registers have no reset. The request stops the operation at once, and BIST_EN falls two or three edges later through a second register. The controller's exit keeps the hold two cycles after BIST_EN
+     - ``mbist``: ``rst_n`` in the port A pass and in the port B pass of the run that restarts
+   * - 25
+     - ``reg_rst_n`` clears the held command while the clk side may be capturing it, so a write can go to another address with part of its data, unacknowledged
+     - serious
+     - The held command has no reset and is loaded only two ``reg_clk`` cycles or more after the request level falls
+     - ``resets +port_resets``: a copy of the register port pair beside the design, with the bits that a reset moves reaching the capture edge at different times (24 trials). It does not cover the reset wiring of ``frome_tic``
+   * - 26
+     - ``rst_n`` clears the acknowledge synchronizer in the ``reg_clk`` domain and the clk side's read data asynchronously. The port's state, ``reg_ack`` and the read gate can take different values on one edge, which hangs the port or acknowledges the previous access's data
+     - serious
+     - Each reset clears registers of its own domain alone. The acknowledge synchronizer is reset by ``reg_rst_n``, the read data has no reset, and the ``rst_n`` synchronizer in the ``reg_clk`` domain is removed. ``reg_ack`` can then rise within two ``reg_clk`` cycles of an ``rst_n`` assertion, for an access performed before it, and the interface says so
+     - ``resets +port_resets``: as row 25, 12 trials on the read data. The split inside ``ftic_regport`` that hangs the port is not emulated
+   * - 27
+     - The top's partition channels are 40.32 um, over the 40 um bar, and no check holds them
+     - minor
+     - Channels of 39.84 um (83 sites), held by the top's floorplan check
+     - ``make check-floorplan-top``, and ``check-floorplan-top-bad`` with the last partition one site further east
