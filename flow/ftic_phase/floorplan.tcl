@@ -53,6 +53,16 @@ set core_width [expr {max(sqrt($core_area), $column_width + 2 * $strip_min)}]
 set core_width [expr {ceil($core_width / 0.48) * 0.48}]
 set core_height [expr {ceil($core_area / $core_width / 3.78) * 3.78}]
 
+# The outline is the one fixed at RTL freeze, so that the top's floorplan and
+# routing resources stay as planned. A netlist that needs more stops here.
+lassign $frozen_core frozen_width frozen_height
+if { $core_width > $frozen_width || $core_width * $core_height > $frozen_width * $frozen_height } {
+  error [format "the netlist needs a core of %.2f x %.2f um, over the frozen %.2f x %.2f um" \
+    $core_width $core_height $frozen_width $frozen_height]
+}
+set core_width $frozen_width
+set core_height $frozen_height
+
 set column_top [expr {$south_band + 2 * $channel + 4 * $macro_halo}]
 foreach inst [concat $kernels $histories] {
   set column_top [expr {$column_top + [microns [[$inst getMaster] getHeight]]}]

@@ -2,6 +2,7 @@
 set utilization 0.52
 set placement_growth 0.10         ;# port, fanout and timing buffers at placement
 set core_margin {4.8 3.78}
+set frozen_core {1003.20 960.12}  ;# outline fixed at RTL freeze, die 1012.8 x 967.68 um
 set strip_min 140.0
 set channel 80.0
 set macro_halo 10.0
