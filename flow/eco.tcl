@@ -162,8 +162,10 @@ repair_design -slew_margin 20 -cap_margin 20
 # first round with GRT-0703 (no routed segment at a pin) at 39c7a85. The
 # round then repairs setup again by sizing and pin swaps alone, and says so.
 # Any other error stops it.
+# Buffer removal is left out: the resizer crashed (signal 11) in an
+# UnbufferMove of the partition's second round at 74cbff0.
 utl::teeStringBegin
-set failed [catch {repair_setup $eco_setup_margin} message]
+set failed [catch {repair_setup $eco_setup_margin -skip_buffer_removal} message]
 set log [utl::teeStringEnd]
 if { $failed } {
   if { ![regexp {(?:RSZ-0074|GRT-0703)\] [^\n]*} $log reason] } {
