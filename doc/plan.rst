@@ -288,4 +288,4 @@ The static IR-drop limit of 3% per rail is split evenly, 1.5% inside the partiti
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2d3ee06, after the first full pass of both levels. Synthesis of the frozen RTL gives 17,651 cells in a partition and 6,896 in the top, at memory length 2. The 52% rule gives a partition die of 1012.8 x 967.7 um, and the 4:1 outline a top die of 4430.4 x 1107.5 um. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/runs.rst.
+The RTL was frozen at commit 2d3ee06, after the first full pass of both levels. Synthesis of the frozen RTL gave 17,651 cells in a partition and 6,896 in the top, at memory length 2. The 52% rule gave a partition die of 1012.8 x 967.7 um, and the 4:1 outline a top die of 4430.4 x 1107.5 um. Both outlines stay fixed. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/runs.rst. The RTL now in use is that of commit 0d9fc92, which adds the per-phase bypass and mends the faults of design review rows 21 to 26. It synthesizes to 16,279 cells in a partition and 6,969 in the top, which fill the frozen partition outline to 51.5% at placement, spare cells left out.
