@@ -31,7 +31,11 @@ set layer_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0
 set closed_layers {}
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the placer spread the LMS engine between the east end and the south
+# band, and its drop counter paths missed setup by 1.0 ns at placement (2.4
+# after global route). Trial placements at 0.70, 0.80 and 0.90 read -0.12,
+# -0.10 and -0.13 ns.
+set place_density 0.80
 
 # SPARE CELLS
 # The top's cells lie in bands round the partitions, 4.4 mm long, so the
