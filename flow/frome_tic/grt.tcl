@@ -96,6 +96,24 @@ for {set round 0} {$round < 2} {incr round} {
   end_incremental_route
 }
 
+# USEFUL SKEW
+# The LMS drop and accept counters end paths of about 5.5 ns of cells from
+# the engine's gap tracker, and start only paths into the register file's
+# read mux. They sit near the clock trunk in the south band, about 0.35 ns
+# ahead of the tracker. Registers still short after repair get a later
+# clock, one buffer a pass, which keeps them within the tree's own spread.
+for {set pass 0} {$pass < $useful_skew_passes} {incr pass} {
+  global_route -start_incremental
+  set delayed [delay_capture_clocks $useful_skew_window $useful_skew_room $useful_skew_cell]
+  puts "useful skew, pass $pass: $delayed registers"
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  end_incremental_route
+  if { $delayed == 0 } {
+    break
+  }
+}
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations $antenna_iterations
 global_connect

@@ -68,6 +68,10 @@ set skew_window 0.30               ;# the top's own registers are trimmed to
 set skew_trim_buffer sg13g2_buf_4
 set skew_trim_step 0.2
 set insertion_budget 5.1           ;# at every register and macro, both levels
+set useful_skew_window 0.0         ;# ns of setup slack on the global route, after repair
+set useful_skew_room 1.0           ;# ns left on the paths that the register starts
+set useful_skew_cell sg13g2_buf_4  ;# about 0.1 ns at the slow corner
+set useful_skew_passes 4
 set skew_budget 0.8
 set clock_floor_skew 0.60          ;# ns, on extracted parasitics, under the latest partition register
 set clock_floor_cell sg13g2_buf_4
