@@ -91,5 +91,5 @@ proc repair_setup {margin args} {
 
 # ROUTE
 set antenna_iterations 5
-set route_start_slack -0.3
+set route_start_slack -0.7        ;# at global route, where the LMS drop counter paths read 0.3 to 0.6 ns pessimistic
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
