@@ -271,10 +271,17 @@ eco-top: route-spef-top
 	LEVEL_DIR=$(TOP_DIR) STAGE_NAME=eco_first \
 	$(STAGE) $(TOP_DIR) eco_first_spef $(TOP_DIR)/eco_first_slow.spef $(TOP_DIR)/eco_first.stamp flow/extract.tcl $(COMMON) -- \
 		$(OPENROAD) flow/extract.tcl
-	LEVEL_DIR=$(TOP_DIR) PHASE_DIR=$(PHASE_DIR) SDC_FILE=$(TOP_SDC) ECO_SOURCE=eco_first ECO_TARGET=eco \
-	$(STAGE) $(TOP_DIR) eco $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_first_spef.stamp $(TOP_SDC) \
+	LEVEL_DIR=$(TOP_DIR) PHASE_DIR=$(PHASE_DIR) SDC_FILE=$(TOP_SDC) ECO_SOURCE=eco_first ECO_TARGET=eco_second \
+	$(STAGE) $(TOP_DIR) eco_second $(TOP_DIR)/eco_second.odb $(TOP_DIR)/eco_first_spef.stamp $(TOP_SDC) \
 		flow/eco.tcl flow/frome_tic/settings.tcl $(COMMON) -- \
 		$(OPENROAD) flow/eco.tcl
+	LEVEL_DIR=$(TOP_DIR) STAGE_NAME=eco_second \
+	$(STAGE) $(TOP_DIR) eco_second_spef $(TOP_DIR)/eco_second_slow.spef $(TOP_DIR)/eco_second.stamp flow/extract.tcl $(COMMON) -- \
+		$(OPENROAD) flow/extract.tcl
+	LEVEL_DIR=$(TOP_DIR) PHASE_DIR=$(PHASE_DIR) SDC_FILE=$(TOP_SDC) \
+	$(STAGE) $(TOP_DIR) eco $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_second_spef.stamp $(TOP_SDC) \
+		flow/frome_tic/eco_last.tcl flow/frome_tic/settings.tcl $(COMMON) -- \
+		$(OPENROAD) flow/frome_tic/eco_last.tcl
 
 final-top: eco-top
 	LEVEL_DIR=$(TOP_DIR) \

@@ -1,0 +1,195 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/frome_tic/settings.tcl
+
+foreach corner {slow fast} {
+  set extra_libs($corner) $::env(PHASE_DIR)/ftic_phase_$corner.lib
+}
+read_libraries {slow fast}
+read_db $::env(LEVEL_DIR)/eco_second.odb
+set_wire_parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(LEVEL_DIR)/eco_second_$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+free_scan_controls
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+puts "eco_last: start, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+
+# LONG CLOCK LEAVES
+# The tree builder and the skew trim can leave a register on a leaf net whose
+# driver lies far away. After the release 2.4 routing, a trim buffer at x
+# 2019 um clocked u_regfile.request_seen at x 3081 um, and both sinks of that
+# net read 215 ps of slew at the typical corner, against 150. Such a register
+# moves to the nearest clock buffer's net, where its arrival changes little.
+proc ungated {inst} {
+  while { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    set net [[$inst findITerm A] getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+proc clock_drivers {} {
+  set drivers {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [ungated [$iterm getInst]] } {
+        dict set drivers [[$iterm getInst] getName] $net
+      }
+    }
+  }
+  return $drivers
+}
+
+set clock_leaf_reach 400.0         ;# um from a register to its clock driver
+set drivers [clock_drivers]
+set moved 0
+set moved_nets {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] ok x y
+  set own ""
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      set own [$other getInst]
+    }
+  }
+  if { $own == "" || ![ungated $own] } {
+    continue
+  }
+  lassign [$own getLocation] dx dy
+  set reach [microns [expr {abs($x - $dx) + abs($y - $dy)}]]
+  if { $reach <= $clock_leaf_reach } {
+    continue
+  }
+  set nearest ""
+  set best $reach
+  dict for {name leaf} $drivers {
+    lassign [[$block findInst $name] getLocation] bx by
+    set distance [microns [expr {abs($x - $bx) + abs($y - $by)}]]
+    if { $distance < $best && $leaf != $net } {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if { $nearest != "" && $best <= $clock_leaf_reach } {
+    lappend moved_nets [$net getName] [$nearest getName]
+    $iterm disconnect
+    $iterm connect $nearest
+    puts [format "eco_last: %s moved from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$net getName] $reach \
+      [$nearest getName] $best]
+    incr moved
+  }
+}
+puts "eco_last: $moved registers moved to a nearer clock leaf"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(LEVEL_DIR)/eco_second_$corner.spef
+}
+
+# LAST SETUP MISSES
+# Registers still short whose own paths have room get a later clock, one
+# buffer a pass, as in the global route stage.
+set eco_last_room 0.2
+set eco_last_passes 2
+for {set pass 0} {$pass < $eco_last_passes} {incr pass} {
+  set delayed [delay_capture_clocks 0.0 $eco_last_room $useful_skew_cell]
+  puts "eco_last: pass $pass, $delayed capture clocks delayed"
+  if { $delayed == 0 } {
+    break
+  }
+}
+repair_timing -hold -hold_margin $hold_margin
+puts "eco_last: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+
+# LEGALISATION
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
+       && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net of a new or moved instance, and every clock net that lost or
+# gained a register, is routed afresh.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name]
+       && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach name $moved_nets {
+  dict set touched $name 1
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco_last: $rerouted nets rerouted"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set route_options [list -output_drc $reports/eco_last_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+for {set round 0} {$round < $antenna_iterations} {incr round} {
+  if { [check_antennas -report_file $reports/eco_last_antennas.txt] == 0 } {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1
+  global_connect
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $reports/eco_last_antennas.txt
+if { ![design_is_routed] } {
+  error "unrouted nets remain"
+}
+write_stage eco
