@@ -145,17 +145,17 @@ proc skew_driver {iterm} {
 }
 
 set removed 0
-foreach pin [all_registers -clock clk -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
+foreach name [lmap pin [all_registers -clock clk -clock_pins] {get_full_name $pin}] {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
   if { [[[$iterm getInst] getMaster] isBlock] } {
     continue
   }
-  while { [get_property $pin arrival_max_rise] > $skew_cap } {
+  while { [get_property [get_pins $name] arrival_max_rise] > $skew_cap } {
     set buffer [skew_driver $iterm]
     if { $buffer == "" || [llength [[$iterm getNet] getITerms]] != 2 } {
       break
     }
-    set into [find_timing_paths -to [$pin instance] -path_delay max -group_path_count 1]
+    set into [find_timing_paths -to [get_cells -of_objects [get_pins $name]] -path_delay max -group_path_count 1]
     if { $into != "" && [get_property $into slack] < $eco_last_step } {
       break
     }
