@@ -128,12 +128,20 @@ lassign [block_clock_tree $::env(PHASE_DIR)/ftic_phase_slow.lib] inside_early in
 set earliest 1e9
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
     set earliest [expr {min($earliest, $arrival + $inside_early)}]
   }
 }
 set skew_cap [expr {$earliest + $skew_budget - 0.05}]
 set eco_last_step 0.15             ;# ns that one skew buffer adds
+
+proc worst_of {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
 
 proc skew_driver {iterm} {
   foreach other [[$iterm getNet] getITerms] {
@@ -156,7 +164,7 @@ foreach name [lmap pin [all_registers -clock clk -clock_pins] {get_full_name $pi
       break
     }
     set into [find_timing_paths -to [get_cells -of_objects [get_pins $name]] -path_delay max -group_path_count 1]
-    if { $into != "" && [get_property $into slack] < $eco_last_step } {
+    if { [worst_of $into] < $eco_last_step } {
       break
     }
     set output [$iterm getNet]
@@ -189,7 +197,7 @@ for {set pass 0} {$pass < $eco_last_passes} {incr pass} {
       continue
     }
     set out [find_timing_paths -from $inst -path_delay max -group_path_count 1]
-    if { $out != "" && [get_property $out slack] < $eco_last_room } {
+    if { [worst_of $out] < $eco_last_room } {
       continue
     }
     set db_inst [sta::sta_to_db_inst $inst]
