@@ -113,10 +113,6 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 puts "eco_last: $moved registers moved to a nearer clock leaf"
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LEVEL_DIR)/eco_second_$corner.spef
-}
 
 # SKEW CAP
 # The useful skew of the global route and ECO stages delays top registers by
