@@ -556,25 +556,23 @@ The placement stage (flow/spares.tcl, called from flow/LEVEL/place.tcl after the
      - Largest distance from a cell to a spare of each kind
    * - ``ftic_phase``
      - 510 (30), 390 without the tie cells
-     - 1.92% (7,076 of 369,069 um2)
-     - 171.0 to 180.0 um, the registers 175.0 um
+     - 1.96% (7,076 of 361,303 um2)
+     - 166.9 to 176.5 um, the registers 172.6 um
    * - ``frome_tic``
      - 372 (31), 279 without the tie cells
-     - 3.28% (6,075 of 185,279 um2)
-     - 201 to 804 um at 36 clock-tree buffers; every other cell within 200 um
+     - 3.06% (6,075 of 198,370 um2)
+     - up to 770.8 um at the clock trunk in the channel between partitions 1 and 2; the logic within 200 um
 
-These figures come from the own spare check (``make -f checks.mk check-spares``) on the release 2.2 databases (runs/release_2.2.rst). The top misses both of the check's bars. Its cells lie in bands round the four partitions on a 4.4 mm strip, so covering them takes more clusters per unit of area than the partition does, and the clock tree for the register port, which the next stage builds up the channel between partitions 2 and 3, lies beyond the clusters placed with the logic. Clusters added after the tree would have brought the share to 4.96% (a scratch run of the top's clock-tree stage). A metal change at one of those buffers would use the nearest cluster in the south band, with a longer wire.
+These figures come from the own spare check (``make -f checks.mk check-spares``) on the release 2.4 databases (runs/release_2.4.rst). The top misses both of the check's bars. Its cells lie in bands round the four partitions on a 4.4 mm strip, so covering them takes more clusters per unit of area than the partition does, and the clock trunk, which the next stage builds down the channel between partitions 1 and 2, lies beyond the clusters placed with the logic. Clusters added after the tree brought the share to 4.96% in a scratch run of the release 2.2 top. A metal change at one of those buffers would use the nearest cluster in the south band, with a longer wire.
 
 The hand-off carries the list of spares of each level, with master, cluster, location and orientation (``spares_LEVEL.csv``, written by scripts/handoff/spare_list.py), and doc/spares_ftic_phase.csv and doc/spares_frome_tic.csv hold the same lists for the release. runs/ftic_phase_spares.png and runs/frome_tic_spares.png show the clusters.
 
 A metal-only change reconnects spares near the logic that it changes. The flow's variant (``make metal-eco-phase``, flow/metal_eco.tcl with a change file such as flow/ftic_phase/metal_eco_change.tcl) works on the partition's final database. It takes the used spares' inputs off their tie nets and joins them to the logic, destroys the wires of the touched nets only, routes them incrementally, and then runs the flow's own final, extraction and GDS stages in build/metal_eco/ftic_phase. It fails if a cell has moved or a base layer has changed. A chip-level change follows the same steps on the chip's database. runs/metal_eco_rehearsal.rst records a rehearsal on the release 2.2 partition.
 
-Per-phase bypass (release 2.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Per-phase bypass
+~~~~~~~~~~~~~~~~
 
-Release 2.3 changes the top in metal only. ``CONTROL`` gains bits 7:4, and bit 4+p bypasses phase p (see "FROME-TIC interface"). The top now drives each partition's ``bypass`` pin from a register of its own, ``bypass[p] = bypass_enable | phase_bypass[p]``, where release 2.2 drove all four from one. No pin of the block moves, and the partition and its views are those of release 2.2. The hand-off's views of ``frome_tic`` come from the ECO'd database (build/metal_eco/frome_tic).
-
-The change takes 34 spares of the top: seven registers, four muxes, five NOR2, one NAND2, four AOI21, eight inverters (inverters and XNOR2 with their second input tied low) and five buffers. ``spares_frome_tic.csv`` in the hand-off names the net on each spare's output, so the spares in use are those without ``free``. The seven new registers are outside the scan chains, so the top is not fully scanned at release 2.3 (runs/eco_phase_bypass.rst, "Scan chains"). The spare clusters near the register file are used up. A further change there would take spares from clusters 400 um or more away, with the wire and antenna concerns that the record describes.
+``CONTROL`` bit 4+p bypasses phase p (see "FROME-TIC interface"). The top drives each partition's ``bypass`` pin from a register of its own, ``bypass[p] = bypass_enable | phase_bypass[p]``. Release 2.3 added this as a metal-only change on spares, and release 2.4 carries it in the RTL and layout, with the registers in the scan chains and every spare free again.
 
 The fillers cannot stand in for spares. The kit has no gate-array or metal-programmable cell, its filler cells have no transistor, and its decap cells are capacitors between the supplies.
 

@@ -765,3 +765,80 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 185,279
      - release_2.3.rst
+   * - release 2.4, make signoff NUM_CORES=8 on the die sized from synthesis (0d9fc92 to a24f7fe)
+     - ftic_phase
+     - a24f7fe
+     - global route, stopped
+     - -0.575
+     - -3.3
+     - not judged
+     - 189 in the first pass
+     - not run
+     - not judged
+     - release_2.4.rst
+   * - release 2.4, make signoff NUM_CORES=8 on the frozen outline
+     - ftic_phase
+     - 20e8b4f
+     - GDS and views (flow's own final timing)
+     - +0.284
+     - 0.000
+     - +0.018
+     - 0
+     - 0
+     - 361,303
+     - release_2.4.rst
+   * - release 2.4, make top NUM_CORES=8 at placement density 0.60
+     - frome_tic
+     - 20e8b4f
+     - global route, route stage stopped
+     - -2.377
+     - -143.898
+     - +0.254
+     - 0
+     - not run
+     - not judged
+     - release_2.4.rst
+   * - release 2.4, make top NUM_CORES=8 at density 0.80, without and with useful skew
+     - frome_tic
+     - bfbe538, 562afc7
+     - global route, route stage stopped
+     - -0.512, -0.629
+     - -8.424, -4.491
+     - +0.227
+     - 0
+     - not run
+     - not judged
+     - release_2.4.rst
+   * - release 2.4, make top NUM_CORES=8 and sign-off
+     - frome_tic
+     - 4fb6478
+     - full sign-off (FAIL on setup and clock slew)
+     - -0.049
+     - -0.049
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - release_2.4.rst
+   * - release 2.4, signoff run --record signoff/ftic_phase.toml
+     - ftic_phase
+     - f228443 (layout of 20e8b4f)
+     - full sign-off (SIGNOFF PASS)
+     - +0.315
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 361,303
+     - release_2.4.rst
+   * - release 2.4, make top NUM_CORES=8 with the last ECO stage, signoff run --record signoff/frome_tic.toml
+     - frome_tic
+     - 89dcd35
+     - full sign-off (SIGNOFF PASS)
+     - +0.188
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     - 198,370
+     - release_2.4.rst
