@@ -74,8 +74,8 @@ Every run used /work/main, with build/ linked to a cache folder that was empty w
      - 04ee3f6, same databases
      - every view read back (242 s on 3 threads, slacks through the views within 0.0005 ns of the netlist's), every broken view failed (22 s); doc/spares_ftic_phase.csv and doc/spares_frome_tic.csv are the hand-off's spare lists
    * - ``.ci/run`` on a fresh clone with an empty HOME
-     - 4fb6478
-     - exit 0, 10 min 10 s
+     - 4fb6478, and 0f1fc75
+     - exit 0, 10 min 10 s, and exit 0 in about 10 min
 
 Verdicts and slack
 ------------------
