@@ -618,8 +618,12 @@ proc buffer_sram_inputs {reach buffer} {
 }
 # USEFUL SKEW
 # A register whose setup slack is under the window, and whose own paths keep
-# the room, gets a delay cell in front of its clock pin.
-proc delay_capture_clocks {window room cell} {
+# the room, gets a buffer in front of its clock pin. The clock skew limit
+# holds across both levels only if no stage clocks a register later than the
+# cap (ns, slow corner, in this session's view), which each level's settings
+# give as useful_skew_cap: a register already near the cap is left alone, and
+# a buffer that puts its register past it is taken out again.
+proc delay_capture_clocks {window room cell cap} {
   set endpoints [lmap path [find_timing_paths -path_delay max -slack_max $window -group_path_count 500 \
     -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
   set clocks {}
@@ -630,7 +634,7 @@ proc delay_capture_clocks {window room cell} {
     }
     set inst [get_cells -of_objects $pin]
     set clock [get_pins -quiet -of_objects $inst -filter "lib_pin_name == CLK"]
-    if { $clock == "" } {
+    if { $clock == "" || [get_property $clock arrival_max_rise] >= $cap } {
       continue
     }
     set out [find_timing_paths -from $inst -path_delay max -group_path_count 1]
@@ -638,13 +642,44 @@ proc delay_capture_clocks {window room cell} {
       lappend clocks [get_full_name $clock]
     }
   }
-  foreach name [lsort -unique $clocks] {
+  set clocks [lsort -unique $clocks]
+  foreach name $clocks {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
       -load_pins [list $name] -location [list [microns $x] [microns $y]] -buffer_name clock_skew
   }
-  return [llength [lsort -unique $clocks]]
+  set delayed 0
+  foreach name $clocks {
+    if { [get_property [get_pins $name] arrival_max_rise] > $cap } {
+      remove_clock_skew_buffer $name
+    } else {
+      incr delayed
+    }
+  }
+  return $delayed
+}
+
+# Takes out the useful-skew buffer in front of a register's clock pin, if the
+# buffer drives that pin alone. Returns 1 if it did.
+proc remove_clock_skew_buffer {name} {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set output [$iterm getNet]
+  set buffer ""
+  foreach other [$output getITerms] {
+    if { [$other isOutputSignal] && [string match clock_skew* [[$other getInst] getName]] } {
+      set buffer [$other getInst]
+    }
+  }
+  if { $buffer == "" || [llength [$output getITerms]] != 2 } {
+    return 0
+  }
+  set input [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return 1
 }
 
 # GCELL USAGE

@@ -103,9 +103,10 @@ set_dont_use $small_buffers
 # had over a nanosecond to spare. Each such register gets one more delay
 # cell in front of its clock pin, in the first round only, since the same
 # registers count towards the port skew of 0.5 ns and were already 0.24 ns
-# late.
+# late. As in the global route stage, no register passes the level's cap.
 if { [info exists useful_skew_room] && $source == "route" } {
-  puts "eco: [delay_capture_clocks 0.0 $useful_skew_room $useful_skew_cell] capture clocks delayed"
+  puts "eco: [delay_capture_clocks 0.0 $useful_skew_room $useful_skew_cell \
+    [useful_skew_cap]] capture clocks delayed"
 }
 
 # CLOCK FLOOR

@@ -101,10 +101,12 @@ for {set round 0} {$round < 2} {incr round} {
 # the engine's gap tracker, and start only paths into the register file's
 # read mux. They sit near the clock trunk in the south band, about 0.35 ns
 # ahead of the tracker. Registers still short after repair get a later
-# clock, one buffer a pass, which keeps them within the tree's own spread.
+# clock, one buffer a pass, up to the cap of the skew across both levels
+# (useful_skew_cap).
 for {set pass 0} {$pass < $useful_skew_passes} {incr pass} {
   global_route -start_incremental
-  set delayed [delay_capture_clocks $useful_skew_window $useful_skew_room $useful_skew_cell]
+  set delayed [delay_capture_clocks $useful_skew_window $useful_skew_room $useful_skew_cell \
+    [useful_skew_cap]]
   puts "useful skew, pass $pass: $delayed registers"
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -73,9 +73,33 @@ set useful_skew_room 1.0           ;# ns left on the paths that the register sta
 set useful_skew_cell sg13g2_buf_4  ;# about 0.1 ns at the slow corner
 set useful_skew_passes 4
 set skew_budget 0.8
+set skew_cap_margin 0.05           ;# ns kept under the cap for the routes that follow
 set clock_floor_skew 0.60          ;# ns, on extracted parasitics, under the latest partition register
 set clock_floor_cell sg13g2_buf_4
 set clock_floor_step 0.15          ;# ns that one floor buffer adds on a leaf net
+
+# The skew across both levels may be skew_budget over the earliest sink of
+# either level: a partition's clock pin plus the earliest arrival inside it,
+# from its slow view, or a top register. No stage clocks a register later.
+# The view's inside arrival is measured from the partition's own clock port
+# and reads the partitions' sinks about 0.1 ns earlier than the flat
+# clock-tree report does, which leaves the cap on the safe side.
+proc useful_skew_cap {} {
+  global partition_master skew_budget skew_cap_margin
+  lassign [block_clock_tree $::env(PHASE_DIR)/ftic_phase_slow.lib] inside_early inside_late
+  set earliest 1e9
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      continue
+    }
+    if { [get_property [$pin instance] ref_name] == $partition_master } {
+      set arrival [expr {$arrival + $inside_early}]
+    }
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  return [expr {$earliest + $skew_budget - $skew_cap_margin}]
+}
 
 # REPAIR
 set setup_margin 0.05

@@ -55,11 +55,12 @@ for {set round 0} {$round < 2} {incr round} {
 # the regressor registers and start paths with 3 ns or more to spare. With
 # the regions balanced, the longest of them missed setup by up to 0.29 ns
 # once extracted, where sizing had nothing left to give. Those still short
-# after repair get a later clock, one buffer at a time, so that they stay
-# within the tree's own spread.
+# after repair get a later clock, one buffer at a time, never later than the
+# latest register that the tree itself clocks (useful_skew_cap).
 for {set pass 0} {$pass < 2} {incr pass} {
   global_route -start_incremental
-  set delayed [delay_capture_clocks $useful_skew_window $useful_skew_room $useful_skew_cell]
+  set delayed [delay_capture_clocks $useful_skew_window $useful_skew_room $useful_skew_cell \
+    [useful_skew_cap]]
   puts "useful skew, pass $pass: $delayed registers"
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

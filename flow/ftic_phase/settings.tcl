@@ -80,6 +80,21 @@ set skew_trim_step 0.2            ;# ns that one trim buffer can add
 set useful_skew_window 0.0         ;# ns of setup slack on the global route, after repair
 set useful_skew_room 1.0           ;# ns left on the paths that the register starts
 set useful_skew_cell sg13g2_buf_4      ;# about 0.1 ns at the slow corner
+
+# A partition's stages know nothing of the top's tree, so a register may be
+# delayed only up to the latest arrival that the tree itself gives: the
+# partition's spread is then the tree's, which the top's budget counts on.
+proc useful_skew_cap {} {
+  set latest 0.0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [string is double -strict $arrival] && ![string match clock_skew* [get_full_name $driver]] } {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
 set insertion_budget 2.0
 set skew_budget 0.35
 
