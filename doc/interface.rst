@@ -345,7 +345,7 @@ Register port
 
 The port uses a four-phase handshake in the ``reg_clk`` domain. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holding all of them until ``reg_ack`` rises. ``reg_ack`` rises when the access is done, with ``reg_rdata`` valid for a read and zero for a write. The host then lowers ``reg_req``, and ``reg_ack`` falls. The next request may start in the cycle after ``reg_ack`` is seen low.
 
-Addresses are word addresses. Reads of unmapped addresses return 0 and writes to them are ignored, as are writes to read-only registers and register bits. ``reg_rdata`` is stable while ``reg_ack`` is high. An access completes within 90 cycles of ``clk`` from ``reg_req``, or from cycle 32 after an ``rst_n``. A write to a register has taken effect when ``reg_ack`` rises, and a write over the update bus within 16 cycles of ``clk`` after that.
+Addresses are word addresses. Reads of unmapped addresses return 0 and writes to them are ignored, as are writes to read-only registers and register bits. ``reg_rdata`` is stable while ``reg_ack`` is high. An access completes within 90 cycles of ``clk`` from ``reg_req``, or, after an ``rst_n``, from the start of cycle 0 if ``reg_req`` rose before it. A write to a register has taken effect when ``reg_ack`` rises, and a write over the update bus within 16 cycles of ``clk`` after that.
 
 .. list-table::
    :header-rows: 1

@@ -150,7 +150,7 @@ When ``CONTROL[1]`` is set, the engine takes each word as follows. Clearing ``CO
 
 After a reset the active kernel is zero, and after a BIST run it is still the kernel from before the run, while the bank holds its power-up contents or the zeros of March C-. In neither case does the set that the active index names hold the kernel in use, and an update would add its step to that set and to the active kernel. The engine therefore waits for a kernel to be loaded. The first ``kernel_swap`` after the release of ``rst_n`` or the end of BIST marks it loaded, on the edge at which the partitions take the swap. If ``kernel_swap`` is high in cycle s, vector s-2 is the first to use the new kernel, and a word is taken only if m is s-2 or later. Until that swap every word is dropped. The host must therefore load a set and write ``KERNEL_INDEX`` after every reset and every BIST run, completed or stopped, before adaptation starts. Later swaps do not restart the rule, and a write to the active kernel does not mark it loaded. No swap can take effect before vector 1, so the rule also drops every word whose history entry was written before the release of ``rst_n``, or before the end of BIST.
 
-With no other request on the bus the schedule is fixed, which the reference model follows cycle by cycle. For a word on ``ref_data`` in cycle a, the engine registers it in cycle a+1 and issues ``HIST_READ`` in cycle a+2. The entry reaches the engine in cycle a+13. The engine forms the five steps in the next ten cycles and issues the ``KBANK_ADD`` of half 0 in cycle a+24 and of half 1 in cycle a+25. Partition p reads the bank in cycle a+28-p for half 0 and writes it in cycle a+30-p, so the active kernel holds the new half 0 from cycle a+31-p and the new half 1 from cycle a+32-p. The first vector to use the new half 0 is therefore vector a+27-p. An entry that waits for the update stage starts its steps in the cycle in which the earlier pair's second half is granted, and the first half of its pair is issued 11 cycles later. When the engine's history read and its first ``KBANK_ADD`` are ready in the same cycle, the read goes first. When a request of higher priority holds the bus, each issue waits, and the later cycles move with it.
+With no other request on the bus the schedule is fixed, which the reference model follows cycle by cycle. For a word on ``ref_data`` in cycle a, the engine registers it in cycle a+1 and issues ``HIST_READ`` in cycle a+2. The entry reaches the engine in cycle a+13. The engine forms the five steps in the next ten cycles and issues the ``KBANK_ADD`` of half 0 in cycle a+24 and of half 1 in cycle a+25. Partition p reads the bank in cycle a+28-p for half 0 and writes it in cycle a+30-p, so the active kernel holds the new half 0 from cycle a+31-p and the new half 1 from cycle a+32-p. The first vector to use the new half 0 is therefore vector a+27-p. The first half of the pair of an entry that waited for the update stage is issued 11 cycles after the first half of the pair before it. When the engine's history read and its first ``KBANK_ADD`` are ready in the same cycle, the read goes first. When a request of higher priority holds the bus, each issue waits, and the later cycles move with it.
 
 While ``CONTROL[1]`` is clear, reference words are ignored: they are not counted and do not move the phase tracking. The first word after a reset, or after adaptation is enabled, is dropped and counted. Every drop increments ``LMS_DROPPED``. The engine has at most two history reads in flight and one update being formed. A word that would need a third read waits, and an entry that finds the update stage and its one waiting place busy is dropped. While BIST is active, every word, waiting word, returning entry and update not yet issued is dropped and counted once. It completes one update in about 25 cycles, well within the 61 cycles before the same partition's next word, and its throughput is one update per 15 cycles.
 
