@@ -97,6 +97,33 @@ puts "eco: start, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [
 set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $small_buffers
 
+# PARTITION PINS
+# The top's clock tree stage balances the H to the partitions' clock pins on
+# a global route, where its arms read alike (1.547 to 1.563 ns at 4be563e).
+# Extracted, release 2.4's east arm was slower, and the pins of partitions 0
+# and 1 were clocked at 1.331 and 1.337 ns, those of partitions 2 and 3 at
+# 1.428 and 1.458 ns. The earliest partition's SRAMs are the block's
+# earliest sinks, from which the skew limit across both levels counts, so in
+# the first round each pin that is a whole buffer ahead of the latest gets
+# buffers in front of it.
+if { [info exists pin_balance_step] && $source == "route" } {
+  set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  set arrivals [lmap inst $partitions {get_property [get_pins [$inst getName]/clk] arrival_max_rise}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set pin_buffers 0
+  foreach inst $partitions arrival $arrivals {
+    set count [expr {int(round(($latest - $arrival) / $pin_balance_step))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set net [[$inst findITerm clk] getNet]
+      lassign [[$inst findITerm clk] getAvgXY] ok x y
+      insert_buffer -buffer_cell $pin_buffer -net [$net getName] -load_pins [list [$inst getName]/clk] \
+        -location [list [microns $x] [expr {[microns $y] - 12.0}]] -buffer_name clock_pin_balance
+      incr pin_buffers
+    }
+  }
+  puts "eco: partition pins at [join [lmap arrival $arrivals {format %.3f $arrival}] {, }] ns, $pin_buffers buffers"
+}
+
 # USEFUL SKEW
 # On the partition the kernel MAC's high_partial registers end 7.1 ns paths
 # and missed by up to 0.35 ns once extracted, while the paths that they start

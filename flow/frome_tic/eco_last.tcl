@@ -115,98 +115,49 @@ foreach pin [all_registers -clock clk -clock_pins] {
 puts "eco_last: $moved registers moved to a nearer clock leaf"
 
 # SKEW CAP
-# The useful skew of the global route and ECO stages delays top registers by
-# whole buffers and knows no bound. Across both levels the skew may be 0.8 ns
-# over the earliest partition sink, so a skew buffer that puts its register
-# above that cap is taken out again, last buffer first, while the register's
-# paths keep their setup slack.
-lassign [block_clock_tree $::env(PHASE_DIR)/ftic_phase_slow.lib] inside_early inside_late
-set earliest 1e9
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set earliest [expr {min($earliest, $arrival + $inside_early)}]
-  }
-}
-set skew_cap [expr {$earliest + $skew_budget - 0.05}]
-set eco_last_step 0.15             ;# ns that one skew buffer adds
-
-proc worst_of {paths} {
-  set worst 1e9
-  foreach path $paths {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
-proc skew_driver {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if { [$other isOutputSignal] && [string match clock_skew* [[$other getInst] getName]] } {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
-
+# The cap of the skew across both levels (useful_skew_cap, from the earliest
+# sink of either level) holds on the extracted parasitics too: every skew
+# buffer that leaves its register past the cap is taken out again, last
+# buffer first, whatever the register's setup. Release 2.4 kept those whose
+# setup needed them, and clocked u_lms.cube_high[16] 0.844 ns after the
+# earliest sink in the flat clock-tree report.
+set skew_cap [useful_skew_cap]
 set removed 0
+set over {}
 foreach name [lmap pin [all_registers -clock clk -clock_pins] {get_full_name $pin}] {
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  if { [[[$iterm getInst] getMaster] isBlock] } {
+  if { [[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] isBlock] } {
     continue
   }
   while { [get_property [get_pins $name] arrival_max_rise] > $skew_cap } {
-    set buffer [skew_driver $iterm]
-    if { $buffer == "" || [llength [[$iterm getNet] getITerms]] != 2 } {
+    if { ![remove_clock_skew_buffer $name] } {
+      lappend over $name
       break
     }
-    set into [find_timing_paths -to [get_cells -of_objects [get_pins $name]] -path_delay max -group_path_count 1]
-    if { [worst_of $into] < $eco_last_step } {
-      break
-    }
-    set output [$iterm getNet]
-    set input [[$buffer findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $input
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    lappend moved_nets [$input getName]
+    lappend moved_nets [[[sta::sta_to_db_pin [get_pins $name]] getNet] getName]
     incr removed
   }
 }
 puts [format "eco_last: skew cap %.3f ns, %d skew buffers taken out" $skew_cap $removed]
+foreach name $over {
+  puts [format "eco_last: %s at %.3f ns, past the cap with no skew buffer" $name \
+    [get_property [get_pins $name] arrival_max_rise]]
+}
 
 # LAST SETUP MISSES
 # Registers still short whose own paths have room get a later clock, one
-# buffer a pass, as long as they stay under the skew cap.
+# buffer a pass, under the cap; the paths still short are then repaired by
+# sizing alone, which needs no new net on the routed design.
 set eco_last_room 0.2
 set eco_last_passes 3
 for {set pass 0} {$pass < $eco_last_passes} {incr pass} {
-  set delayed 0
-  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if { [get_property $pin lib_pin_name] != "D" } {
-      continue
-    }
-    set inst [get_cells -of_objects $pin]
-    set clock [get_pins -quiet -of_objects $inst -filter "lib_pin_name == CLK"]
-    if { $clock == "" || [get_property $clock arrival_max_rise] + $eco_last_step > $skew_cap } {
-      continue
-    }
-    set out [find_timing_paths -from $inst -path_delay max -group_path_count 1]
-    if { [worst_of $out] < $eco_last_room } {
-      continue
-    }
-    set db_inst [sta::sta_to_db_inst $inst]
-    lassign [$db_inst getLocation] x y
-    insert_buffer -buffer_cell $useful_skew_cell -net [get_full_name [get_nets -of_objects $clock]] \
-      -load_pins [list [get_full_name $clock]] -location [list [microns $x] [microns $y]] -buffer_name clock_skew
-    incr delayed
-  }
+  set delayed [delay_capture_clocks 0.0 $eco_last_room $useful_skew_cell $skew_cap]
   puts "eco_last: pass $pass, $delayed capture clocks delayed"
   if { $delayed == 0 } {
     break
   }
 }
+repair_setup $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+puts "eco_last: sized, setup [format %.3f [worst_slack -max]] ns"
 repair_timing -hold -hold_margin $hold_margin
 puts "eco_last: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 

@@ -64,6 +64,7 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set balance_buffer sg13g2_buf_16
 set balance_step 0.1               ;# ns that one balance buffer adds
+set pin_balance_step 0.1           ;# ns that one buffer in front of a partition pin adds
 set skew_window 0.30               ;# the top's own registers are trimmed to
 set skew_trim_buffer sg13g2_buf_4
 set skew_trim_step 0.2
