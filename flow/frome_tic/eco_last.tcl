@@ -21,9 +21,16 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 
+# Each instance's master, place and pin connections, so that every net of a
+# cell that the stage resizes, moves or reconnects (pin swaps included) is
+# routed again.
+proc instance_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+    [lmap iterm [$inst getITerms] {expr {[$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName]}}]]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [instance_state $inst]
 }
 global_route -start_incremental
 puts "eco_last: start, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
@@ -148,7 +155,7 @@ foreach name $over {
 # buffer a pass, under the cap; the paths still short are then repaired by
 # sizing alone, which needs no new net on the routed design.
 set eco_last_room 0.2
-set eco_last_passes 3
+set eco_last_passes 6               ;# the cap, not the passes, bounds the delay
 for {set pass 0} {$pass < $eco_last_passes} {incr pass} {
   set delayed [delay_capture_clocks 0.0 $eco_last_room $useful_skew_cell $skew_cap]
   puts "eco_last: pass $pass, $delayed capture clocks delayed"
@@ -166,7 +173,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
-       && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+       && [dict get $before $name] == [instance_state $inst] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -176,13 +183,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net of a new or moved instance, and every clock net that lost or
-# gained a register, is routed afresh.
+# Every net of a new, resized, moved or reconnected instance, and every clock
+# net that lost or gained a register, is routed afresh.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name]
-       && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+  if { [dict exists $before $name] && [dict get $before $name] == [instance_state $inst] } {
     continue
   }
   foreach iterm [$inst getITerms] {
