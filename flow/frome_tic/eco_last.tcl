@@ -41,32 +41,13 @@ puts "eco_last: start, setup [format %.3f [worst_slack -max]] ns, hold [format %
 # 2019 um clocked u_regfile.request_seen at x 3081 um, and both sinks of that
 # net read 215 ps of slew at the typical corner, against 150. Such a register
 # moves to the nearest clock buffer's net, where its arrival changes little.
-proc ungated {inst} {
-  while { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-    set net [[$inst findITerm A] getNet]
-    if { [llength [$net getBTerms]] > 0 } {
-      return 1
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" } {
-      return 0
-    }
-    set inst $driver
-  }
-  return 0
-}
 
 proc clock_drivers {} {
   set drivers {}
   foreach pin [all_registers -clock clk -clock_pins] {
     set net [[sta::sta_to_db_pin $pin] getNet]
     foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] && [ungated [$iterm getInst]] } {
+      if { [$iterm isOutputSignal] && [ungated_clock_buffer [$iterm getInst]] } {
         dict set drivers [[$iterm getInst] getName] $net
       }
     }
@@ -92,7 +73,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
       set own [$other getInst]
     }
   }
-  if { $own == "" || ![ungated $own] } {
+  if { $own == "" || ![ungated_clock_buffer $own] } {
     continue
   }
   lassign [$own getLocation] dx dy
@@ -151,19 +132,25 @@ foreach name $over {
 }
 
 # LAST SETUP MISSES
-# Registers still short whose own paths have room get a later clock, one
-# buffer a pass, under the cap; the paths still short are then repaired by
-# sizing alone, which needs no new net on the routed design.
+# Registers that start paths still short move to an earlier clock net, down
+# to the earliest sink, and registers still short whose own paths have room
+# get a later clock, one buffer a pass, under the cap; the paths still short
+# are then repaired by sizing alone, which needs no new net on the routed
+# design. Pin swaps are left out: a swapped pin has no place in its net's
+# extracted parasitics, and 17 swaps read +0.26 ns here that the next
+# extraction did not show.
 set eco_last_room 0.2
 set eco_last_passes 6               ;# the cap, not the passes, bounds the delay
 for {set pass 0} {$pass < $eco_last_passes} {incr pass} {
+  set changed [advance_launch_clocks 0.0]
+  lappend moved_nets {*}$changed
   set delayed [delay_capture_clocks 0.0 $eco_last_room $useful_skew_cell $skew_cap]
-  puts "eco_last: pass $pass, $delayed capture clocks delayed"
-  if { $delayed == 0 } {
+  puts "eco_last: pass $pass, [expr {[llength $changed] / 2}] launch clocks earlier, $delayed capture clocks later"
+  if { $delayed == 0 && $changed == {} } {
     break
   }
 }
-repair_setup $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+repair_setup $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 puts "eco_last: sized, setup [format %.3f [worst_slack -max]] ns"
 repair_timing -hold -hold_margin $hold_margin
 puts "eco_last: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"

@@ -100,14 +100,18 @@ for {set round 0} {$round < 2} {incr round} {
 # The LMS drop and accept counters end paths of about 5.5 ns of cells from
 # the engine's gap tracker, and start only paths into the register file's
 # read mux. They sit near the clock trunk in the south band, about 0.35 ns
-# ahead of the tracker. Registers still short after repair get a later
-# clock, one buffer a pass, up to the cap of the skew across both levels
+# ahead of the tracker. In each pass the registers that start paths still
+# short after repair move to an earlier clock net, down to the earliest sink
+# (advance_launch_clocks), and those that end them get a later clock, one
+# buffer a pass, up to the cap of the skew across both levels
 # (useful_skew_cap).
 for {set pass 0} {$pass < $useful_skew_passes} {incr pass} {
   global_route -start_incremental
+  set advanced [expr {[llength [advance_launch_clocks $useful_skew_window]] / 2}]
   set delayed [delay_capture_clocks $useful_skew_window $useful_skew_room $useful_skew_cell \
     [useful_skew_cap]]
-  puts "useful skew, pass $pass: $delayed registers"
+  puts "useful skew, pass $pass: $advanced launch clocks earlier, $delayed capture clocks later"
+  set delayed [expr {$delayed + $advanced}]
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   end_incremental_route

@@ -85,8 +85,8 @@ set clock_floor_step 0.15          ;# ns that one floor buffer adds on a leaf ne
 # The view's inside arrival is measured from the partition's own clock port
 # and reads the partitions' sinks about 0.1 ns earlier than the flat
 # clock-tree report does, which leaves the cap on the safe side.
-proc useful_skew_cap {} {
-  global partition_master skew_budget skew_cap_margin
+proc earliest_clock_sink {} {
+  global partition_master
   lassign [block_clock_tree $::env(PHASE_DIR)/ftic_phase_slow.lib] inside_early inside_late
   set earliest 1e9
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -99,7 +99,124 @@ proc useful_skew_cap {} {
     }
     set earliest [expr {min($earliest, $arrival)}]
   }
-  return [expr {$earliest + $skew_budget - $skew_cap_margin}]
+  return $earliest
+}
+proc useful_skew_cap {} {
+  global skew_budget skew_cap_margin
+  return [expr {[earliest_clock_sink] + $skew_budget - $skew_cap_margin}]
+}
+
+# EARLIER LAUNCH
+# The top's own registers hang about 3 ns down the tree, balanced to the
+# partitions' registers, and the LMS engine's long paths (gap tracker to drop
+# counters, step counter to cube multiplier) start at registers clocked up to
+# 0.5 ns after the block's earliest sink. A register that starts a path short
+# of the window moves to the net of a nearby ungated clock buffer that is
+# clocked earlier and has a free fanout place, if its own input paths keep
+# the room, and no earlier than the block's earliest sink, so that the skew
+# across both levels does not grow. Returns the nets that lost or gained a
+# register.
+set launch_advance_reach 200.0     ;# um from the register to the new net's driver
+set launch_advance_room 0.3        ;# ns kept on the paths into the register
+set launch_advance_gain 0.1        ;# ns, the least advance worth a move
+
+# A buffer whose input traces back through buffers alone to a port.
+proc ungated_clock_buffer {inst} {
+  while { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    set net [[$inst findITerm A] getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+proc advance_launch_clocks {window} {
+  global launch_advance_reach launch_advance_room launch_advance_gain cts_cluster_size
+  set floor [earliest_clock_sink]
+  set starts [lsort -unique [lmap path [find_timing_paths -path_delay max -slack_max $window \
+    -group_path_count 500 -endpoint_path_count 10 -unique_paths_to_endpoint] \
+    {get_full_name [get_property $path startpoint]}]]
+
+  # The clock nets that ungated buffers drive, from the registers up, with
+  # their loads and the late arrival at the driver's output.
+  set nets {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while { ![dict exists $nets [$net getName]] } {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        } else {
+          incr loads
+        }
+      }
+      if { $driver == "" || [string match clock_skew* [[$driver getInst] getName]]
+           || ![ungated_clock_buffer [$driver getInst]] } {
+        break
+      }
+      set arrival [get_property [sta::find_pin [[$driver getInst] getName]/X] arrival_max_rise]
+      lassign [[$driver getInst] getLocation] x y
+      dict set nets [$net getName] [list $net $loads $arrival $x $y]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+
+  set changed {}
+  foreach name $starts {
+    set start [get_pins -quiet $name]
+    if { $start == "" } {
+      continue
+    }
+    set pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "lib_pin_name == CLK"]
+    if { $pin == "" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] || ![dict exists $nets [[$iterm getNet] getName]] } {
+      continue
+    }
+    set now [get_property $pin arrival_max_rise]
+    set limit 1e9
+    foreach path [find_timing_paths -to [get_cells -of_objects $pin] -path_delay max -group_path_count 1] {
+      set limit [expr {min($limit, [get_property $path slack] - $launch_advance_room)}]
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    set best_arrival $now
+    dict for {net_name entry} $nets {
+      lassign $entry net loads arrival dx dy
+      if { $loads < $cts_cluster_size && $arrival >= $floor && $arrival < $best_arrival
+           && $now - $arrival >= $launch_advance_gain && $now - $arrival <= $limit
+           && [microns [expr {abs($x - $dx) + abs($y - $dy)}]] <= $launch_advance_reach } {
+        set best $net_name
+        set best_arrival $arrival
+      }
+    }
+    if { $best == "" } {
+      continue
+    }
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [lindex [dict get $nets $best] 0]
+    dict set nets $best [lreplace [dict get $nets $best] 1 1 [expr {[lindex [dict get $nets $best] 1] + 1}]]
+    dict set nets $old [lreplace [dict get $nets $old] 1 1 [expr {[lindex [dict get $nets $old] 1] - 1}]]
+    puts [format "launch advance: %s from %.3f to %.3f ns" [get_full_name $pin] $now $best_arrival]
+    lappend changed $old $best
+  }
+  return $changed
 }
 
 # REPAIR
