@@ -106,8 +106,12 @@ for {set round 0} {$round < 2} {incr round} {
 # buffer a pass, up to the cap of the skew across both levels
 # (useful_skew_cap).
 for {set pass 0} {$pass < $useful_skew_passes} {incr pass} {
+  # The moved clock pins are routed and estimated before the resizer's next
+  # edit, which otherwise stops on their stale parasitics (EST-0104).
   global_route -start_incremental
   set advanced [expr {[llength [advance_launch_clocks $useful_skew_window]] / 2}]
+  end_incremental_route
+  global_route -start_incremental
   set delayed [delay_capture_clocks $useful_skew_window $useful_skew_room $useful_skew_cell \
     [useful_skew_cap]]
   puts "useful skew, pass $pass: $advanced launch clocks earlier, $delayed capture clocks later"
