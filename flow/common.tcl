@@ -637,8 +637,11 @@ proc delay_capture_clocks {window room cell cap} {
     if { $clock == "" || [get_property $clock arrival_max_rise] >= $cap } {
       continue
     }
-    set out [find_timing_paths -from $inst -path_delay max -group_path_count 1]
-    if { $out != "" && [get_property $out slack] >= $room } {
+    set worst 1e9
+    foreach path [find_timing_paths -from $inst -path_delay max -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if { $worst < 1e9 && $worst >= $room } {
       lappend clocks [get_full_name $clock]
     }
   }

@@ -132,26 +132,26 @@ foreach name $over {
 }
 
 # LAST SETUP MISSES
-# Registers that start paths still short move to an earlier clock net, down
-# to the earliest sink, and registers still short whose own paths have room
-# get a later clock, one buffer a pass, under the cap; the paths still short
-# are then repaired by sizing alone, which needs no new net on the routed
-# design. Pin swaps are left out: a swapped pin has no place in its net's
-# extracted parasitics, and 17 swaps read +0.26 ns here that the next
-# extraction did not show.
+# Loads on paths still short move off hold repair's delay cells where their
+# hold allows. Registers that start such paths move to an earlier clock net,
+# down to the earliest sink, and registers still short whose own paths have
+# room get a later clock, one buffer a pass, under the cap. Each of these
+# edits reconnects pins on extracted nets, which the next extraction read
+# within 0.02 ns in a trial. Sizing is left out: its estimate on nets that
+# are routed afresh read +0.07 ns where the next extraction read -0.33 ns.
 set eco_last_room 0.2
 set eco_last_passes 6               ;# the cap, not the passes, bounds the delay
 for {set pass 0} {$pass < $eco_last_passes} {incr pass} {
-  set changed [advance_launch_clocks 0.0]
-  lappend moved_nets {*}$changed
+  set bypassed [bypass_hold_cells 0.0 $hold_margin]
+  set advanced [advance_launch_clocks 0.0]
+  lappend moved_nets {*}$bypassed {*}$advanced
   set delayed [delay_capture_clocks 0.0 $eco_last_room $useful_skew_cell $skew_cap]
-  puts "eco_last: pass $pass, [expr {[llength $changed] / 2}] launch clocks earlier, $delayed capture clocks later"
-  if { $delayed == 0 && $changed == {} } {
+  puts [format "eco_last: pass %d, %d loads off delay cells, %d launch clocks earlier, %d capture clocks later" \
+    $pass [expr {[llength $bypassed] / 2}] [expr {[llength $advanced] / 2}] $delayed]
+  if { $bypassed == {} && $advanced == {} && $delayed == 0 } {
     break
   }
 }
-repair_setup $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
-puts "eco_last: sized, setup [format %.3f [worst_slack -max]] ns"
 repair_timing -hold -hold_margin $hold_margin
 puts "eco_last: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 

@@ -219,6 +219,50 @@ proc advance_launch_clocks {window} {
   return $changed
 }
 
+# HOLD CELLS ON SETUP PATHS
+# Hold repair puts its delay cell at the driver, so that the hold fix of a
+# scan hop (u_lms.job[36] to the SCD pin of u_lms.job[35]) delayed the
+# register's functional loads too: 0.8 ns on the cube multiplier path, which
+# then missed setup. A load on a path short of the window moves from a delay
+# cell's output to its input, if the cell keeps another load and the moved
+# pin's hold slack keeps the margin. Returns the nets that lost or gained a
+# load.
+proc bypass_hold_cells {window margin} {
+  set paths [lmap path [find_timing_paths -path_delay max -slack_max $window -group_path_count 200 \
+    -endpoint_path_count 10 -unique_paths_to_endpoint] {lmap point [get_property $path points] {get_full_name [get_property $point pin]}}]
+  set changed {}
+  foreach pins $paths {
+    for {set k 0} {$k < [llength $pins] - 1} {incr k} {
+      set output [get_pins -quiet [lindex $pins $k]]
+      if { $output == "" || [get_property $output direction] != "output"
+           || ![string match sg13g2_dlygate* [get_property [get_cells -of_objects $output] ref_name]] } {
+        continue
+      }
+      set load [get_pins -quiet [lindex $pins [expr {$k + 1}]]]
+      if { $load == "" } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $load]
+      set old [$iterm getNet]
+      set cell [[sta::sta_to_db_pin $output] getInst]
+      set new [[$cell findITerm A] getNet]
+      if { $old != [[$cell findITerm X] getNet] || [llength [$old getITerms]] < 3 } {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $new
+      if { [get_property $load slack_min] < $margin } {
+        $iterm disconnect
+        $iterm connect $old
+        continue
+      }
+      puts "hold cell bypass: [get_full_name $load] off [$cell getName]"
+      lappend changed [$old getName] [$new getName]
+    }
+  }
+  return $changed
+}
+
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
