@@ -80,14 +80,23 @@ set clock_floor_cell sg13g2_buf_4
 set clock_floor_step 0.15          ;# ns that one floor buffer adds on a leaf net
 
 # The skew across both levels may be skew_budget over the earliest sink of
-# either level: a partition's clock pin plus the earliest arrival inside it,
-# from its slow view, or a top register. No stage clocks a register later.
-# The view's inside arrival is measured from the partition's own clock port
-# and reads the partitions' sinks about 0.1 ns earlier than the flat
-# clock-tree report does, which leaves the cap on the safe side.
+# either level: a partition's clock pin plus the late arrival at its earliest
+# sink inside, which the partition's abstract stage writes, or a top
+# register. No stage clocks a register later. The inside arrival is measured
+# from the partition's own clock port; on release 2.4 it read 0.02 ns under
+# the flat clock-tree report, which leaves the cap on the safe side.
+proc partition_sink_arrival {which} {
+  set channel [open $::env(PHASE_DIR)/ftic_phase_slow.sinks]
+  set text [read $channel]
+  close $channel
+  if { ![regexp -line "^$which (\\S+)$" $text match value] } {
+    error "no $which arrival in $::env(PHASE_DIR)/ftic_phase_slow.sinks"
+  }
+  return $value
+}
 proc earliest_clock_sink {} {
   global partition_master
-  lassign [block_clock_tree $::env(PHASE_DIR)/ftic_phase_slow.lib] inside_early inside_late
+  set inside_early [partition_sink_arrival earliest]
   set earliest 1e9
   foreach pin [all_registers -clock clk -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]

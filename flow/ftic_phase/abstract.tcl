@@ -27,6 +27,30 @@ read_constraints $model_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# CLOCK SINKS
+# The late arrival at the earliest and the latest clock sink (registers and
+# SRAM clock pins) from the clock port; the spare registers, whose clock pins
+# are tied, have none. The top caps its skew across both
+# levels from the earliest, as the flat clock-tree report counts it; the
+# view's min_clock_tree_path is an early arrival, 0.08 ns below it at the
+# slow corner of release 2.4.
+set arrivals {}
+set sinks [all_registers -clock_pins]
+foreach cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+  lappend sinks {*}[get_pins -quiet -of_objects $cell -filter "direction == input && name =~ *_CLK"]
+}
+foreach pin $sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if { [string is double -strict $arrival] && abs($arrival) < 1e3 } {
+    lappend arrivals $arrival
+  }
+}
+set channel [open $out/ftic_phase_$corner.sinks w]
+puts $channel "# late clock arrival at the partition's sinks, $corner corner, ns from the clock port"
+puts $channel [format "earliest %.4f" [tcl::mathfunc::min {*}$arrivals]]
+puts $channel [format "latest %.4f" [tcl::mathfunc::max {*}$arrivals]]
+close $channel
+
 # VIEWS
 set source_note "routed partition, extracted parasitics"
 write_timing_model -library_name ftic_phase_$corner -cell_name ftic_phase $out/ftic_phase_$corner.lib.tmp
