@@ -280,6 +280,8 @@ Inside a partition, no clock wire crosses the macro column from south to north, 
 
 The top trims its own registers and balances them against the partitions' views in the same way, and clones its clock gates as the partition does.
 
+Useful skew stays inside the skew limit. The skew across both levels counts from the earliest sink of either level: a partition's clock pin plus the late arrival at the partition's earliest sink, which its abstract stage writes, or the earliest register of the top. No stage clocks a sink later than that plus 0.65 ns, the limit less 0.15 ns for what a stage cannot see until the next extraction, and a partition's stages delay no register past the latest one that its own tree clocks. Within that window the top moves registers that start its longest LMS paths to earlier clock nets, no earlier than the earliest sink, and gives the registers that end them later clocks. The top's first ECO round balances the partitions' clock pins on extracted parasitics.
+
 Power
 -----
 

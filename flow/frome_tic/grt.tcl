@@ -82,21 +82,6 @@ global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -
 set log [utl::teeStringEnd]
 estimate_parasitics -global_routing
 
-# EARLIER LAUNCH
-# Registers that start paths short of the window move to an earlier clock net
-# (advance_launch_clocks) before the repairs. After such an edit the resizer
-# stopped with EST-0104 (inconsistent parasitics state) unless the parasitics
-# were estimated once from placement and then again from the global route.
-proc advance_on_global_route {window} {
-  global_route -start_incremental
-  set advanced [expr {[llength [advance_launch_clocks $window]] / 2}]
-  end_incremental_route
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-  return $advanced
-}
-puts "launch advance: [advance_on_global_route $useful_skew_window] registers"
-
 # REPAIR
 # Two rounds, since buffers from the first get their real routes only in the
 # incremental route. Setup is repaired without removing rebuffer chains here:
@@ -115,17 +100,16 @@ for {set round 0} {$round < 2} {incr round} {
 # The LMS drop and accept counters end paths of about 5.5 ns of cells from
 # the engine's gap tracker, and start only paths into the register file's
 # read mux. They sit near the clock trunk in the south band, about 0.35 ns
-# ahead of the tracker. In each pass, registers that start paths still short
-# after repair move to an earlier clock net, and registers that end them get
-# a later clock, one buffer a pass, up to the cap of the skew across both
-# levels (useful_skew_cap).
+# ahead of the tracker. Registers still short after repair get a later
+# clock, one buffer a pass, up to the cap of the skew across both levels
+# (useful_skew_cap). Launch clocks move earlier only in the last ECO stage:
+# moved here as well, on the release 2.4 placement, they left that stage to
+# start from -0.385 ns against -0.275 ns.
 for {set pass 0} {$pass < $useful_skew_passes} {incr pass} {
-  set advanced [advance_on_global_route $useful_skew_window]
   global_route -start_incremental
   set delayed [delay_capture_clocks $useful_skew_window $useful_skew_room $useful_skew_cell \
     [useful_skew_cap]]
-  puts "useful skew, pass $pass: $advanced launch clocks earlier, $delayed capture clocks later"
-  incr delayed $advanced
+  puts "useful skew, pass $pass: $delayed registers"
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   end_incremental_route

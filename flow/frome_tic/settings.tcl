@@ -74,7 +74,13 @@ set useful_skew_room 1.0           ;# ns left on the paths that the register sta
 set useful_skew_cell sg13g2_buf_4  ;# about 0.1 ns at the slow corner
 set useful_skew_passes 4
 set skew_budget 0.8
-set skew_cap_margin 0.05           ;# ns kept under the cap for the routes that follow
+# The cap keeps a margin for what the stages cannot see until the next
+# extraction. After the last ECO stage of a trial, a register's new skew
+# buffer read 0.08 ns slower than the stage had estimated, and a top register
+# whose leaf net lost a far register to a nearer leaf came 0.04 ns earlier
+# than any sink before, which took the skew across both levels to 0.873 ns
+# under a margin of 0.05 ns.
+set skew_cap_margin 0.15
 set clock_floor_skew 0.60          ;# ns, on extracted parasitics, under the latest partition register
 set clock_floor_cell sg13g2_buf_4
 set clock_floor_step 0.15          ;# ns that one floor buffer adds on a leaf net
