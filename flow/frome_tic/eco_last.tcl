@@ -139,13 +139,16 @@ foreach name $over {
 # edits reconnects pins on extracted nets, which the next extraction read
 # within 0.02 ns in a trial. Sizing is left out: its estimate on nets that
 # are routed afresh read +0.07 ns where the next extraction read -0.33 ns.
+# The edits act on paths short of the setup margin, not of zero: the
+# extraction after this stage read a path 0.03 ns worse than the stage had
+# estimated (u_lms.term[0] to u_lms.phi[1], at 7889d25).
 set eco_last_room 0.2
 set eco_last_passes 6               ;# the cap, not the passes, bounds the delay
 for {set pass 0} {$pass < $eco_last_passes} {incr pass} {
-  set bypassed [bypass_hold_cells 0.0 $hold_margin]
-  set advanced [advance_launch_clocks 0.0]
+  set bypassed [bypass_hold_cells $setup_margin $hold_margin]
+  set advanced [advance_launch_clocks $setup_margin]
   lappend moved_nets {*}$bypassed {*}$advanced
-  set delayed [delay_capture_clocks 0.0 $eco_last_room $useful_skew_cell $skew_cap]
+  set delayed [delay_capture_clocks $setup_margin $eco_last_room $useful_skew_cell $skew_cap]
   puts [format "eco_last: pass %d, %d loads off delay cells, %d launch clocks earlier, %d capture clocks later" \
     $pass [expr {[llength $bypassed] / 2}] [expr {[llength $advanced] / 2}] $delayed]
   if { $bypassed == {} && $advanced == {} && $delayed == 0 } {
