@@ -155,6 +155,29 @@ for {set pass 0} {$pass < $eco_last_passes} {incr pass} {
     break
   }
 }
+# WEAK BUFFERS
+# Repair buffers of the two smallest sizes on paths still short of the margin
+# become sg13g2_buf_4, which keeps their pins and nets: at 7889d25 four of
+# them in a row (sg13g2_buf_1 and sg13g2_buf_2, with fanouts of 3 to 8) took
+# 1.2 ns of the path from u_lms.phi[13] to u_lms.cube_high[16], which missed
+# by 0.005 ns. Clock and hold buffers keep their size.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set pins [lsort -unique [concat {*}[lmap path [find_timing_paths -path_delay max -slack_max $setup_margin \
+  -group_path_count 100 -endpoint_path_count 1] {lmap point [get_property $path points] {get_full_name [get_property $point pin]}}]]]
+set upsized 0
+foreach name $pins {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" || [get_property $pin direction] != "output" } {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if { [get_property $cell ref_name] in $weak_buffers
+       && ![regexp {^(clk|clock|hold)} [get_full_name $cell]] } {
+    replace_cell $cell sg13g2_buf_4
+    incr upsized
+  }
+}
+puts "eco_last: $upsized weak buffers upsized"
 repair_timing -hold -hold_margin $hold_margin
 puts "eco_last: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
