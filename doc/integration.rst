@@ -560,10 +560,10 @@ The placement stage (flow/spares.tcl, called from flow/LEVEL/place.tcl after the
      - 166.9 to 176.5 um, the registers 172.6 um
    * - ``frome_tic``
      - 372 (31), 279 without the tie cells
-     - 3.06% (6,075 of 198,370 um2)
+     - 3.06% (6,075 of 198,408 um2)
      - up to 770.8 um at the clock trunk in the channel between partitions 1 and 2; the logic within 200 um
 
-These figures come from the own spare check (``make -f checks.mk check-spares``) on the release 2.4 databases (runs/release_2.4.rst). The top misses both of the check's bars. Its cells lie in bands round the four partitions on a 4.4 mm strip, so covering them takes more clusters per unit of area than the partition does, and the clock trunk, which the next stage builds down the channel between partitions 1 and 2, lies beyond the clusters placed with the logic. Clusters added after the tree brought the share to 4.96% in a scratch run of the release 2.2 top. A metal change at one of those buffers would use the nearest cluster in the south band, with a longer wire.
+These figures come from the own spare check (``make -f checks.mk check-spares``) on the release 2.5 databases (runs/release_2.5.rst). The top misses both of the check's bars. Its cells lie in bands round the four partitions on a 4.4 mm strip, so covering them takes more clusters per unit of area than the partition does, and the clock trunk, which the next stage builds down the channel between partitions 1 and 2, lies beyond the clusters placed with the logic. Clusters added after the tree brought the share to 4.96% in a scratch run of the release 2.2 top. A metal change at one of those buffers would use the nearest cluster in the south band, with a longer wire.
 
 The hand-off carries the list of spares of each level, with master, cluster, location and orientation (``spares_LEVEL.csv``, written by scripts/handoff/spare_list.py), and doc/spares_ftic_phase.csv and doc/spares_frome_tic.csv hold the same lists for the release. runs/ftic_phase_spares.png and runs/frome_tic_spares.png show the clusters.
 

@@ -842,3 +842,91 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and 250
      - 0
      - 198,370
      - release_2.4.rst
+   * - release 2.5, make phase NUM_CORES=8
+     - ftic_phase
+     - 4be563e
+     - GDS and views (flow's own final timing); differed from release 2.4, superseded
+     - +0.289
+     - 0.000
+     - +0.025
+     - 0
+     - 0
+     - not recorded
+     - release_2.5.rst
+   * - release 2.5, make top NUM_CORES=8
+     - frome_tic
+     - 175c022
+     - global route, route stage stopped
+     - -1.375
+     - -21.374
+     - +0.266
+     - 0
+     - not run
+     - not judged
+     - release_2.5.rst
+   * - release 2.5, make phase NUM_CORES=8
+     - ftic_phase
+     - a88bd34
+     - GDS and views, identical to release 2.4 (flow's own final timing)
+     - +0.284
+     - 0.000
+     - +0.018
+     - 0
+     - 0
+     - 361,303
+     - release_2.5.rst
+   * - release 2.5, signoff run --record signoff/ftic_phase.toml
+     - ftic_phase
+     - 06e4d1d (layout of release 2.4)
+     - full sign-off (SIGNOFF PASS)
+     - +0.315
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 361,303
+     - release_2.5.rst
+   * - release 2.5, make top NUM_CORES=8
+     - frome_tic
+     - 06e4d1d
+     - GDS (flow's own final timing; skew across both levels 0.873 ns)
+     - -0.384
+     - -0.438
+     - +0.051
+     - 0
+     - 0
+     - not recorded
+     - release_2.5.rst
+   * - release 2.5, make top NUM_CORES=8
+     - frome_tic
+     - 7889d25
+     - GDS (flow's own final timing; skew 0.637 ns)
+     - -0.026
+     - -0.026
+     - +0.051
+     - 0
+     - 0
+     - not recorded
+     - release_2.5.rst
+   * - release 2.5, make top NUM_CORES=8, from the last ECO stage
+     - frome_tic
+     - 25abb0b
+     - GDS (flow's own final timing; skew 0.649 ns)
+     - -0.005
+     - -0.005
+     - +0.051
+     - 0
+     - 0
+     - not recorded
+     - release_2.5.rst
+   * - release 2.5, make top NUM_CORES=8, from the last ECO stage, signoff run --record signoff/frome_tic.toml
+     - frome_tic
+     - f17fbac
+     - full sign-off (SIGNOFF PASS)
+     - +0.206
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 198,441
+     - release_2.5.rst

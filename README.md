@@ -4,9 +4,14 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 ![Top level, routed](runs/frome_tic_routed.png)
 
-**Release 2.4: both levels are laid out anew and signed off (SIGNOFF PASS, 29 and 30 passed; release bars 30 and 31).** The release mends the faults that release 2.3 showed on legal input (doc/design_review.rst, rows 21 to 27), and the per-phase bypass, which release 2.3 added as a metal-only ECO, is now part of the RTL. The release record is runs/release_2.4.rst.
+**Release 2.5: both levels are signed off (SIGNOFF PASS, 29 and 30 passed), and the own checks pass but for the top's spare cells, which stand in signoff/pending.** The top is laid out anew so that the clock skew across both levels is within 0.8 ns again: 0.655 ns at the slow corner, where release 2.4 read 0.844 ns. The partition's layout is that of release 2.4. The release record is runs/release_2.5.rst.
 
-Closed at release 2.4, each with its test or run:
+Closed at release 2.5, each with its test or run:
+
+- The clock skew across both levels is 0.655 ns at the slow corner and 0.363 ns at the fast corner (`clock-tree-report`, which fails on the release 2.4 databases with 0.844 ns). No stage of either level clocks a register later than the cap that doc/plan.rst ("Clocking") states. The top's last ECO stage moves launch and capture clocks only within that window, and flat setup across both levels is +0.052 ns.
+- The plan states when the pair of an LMS entry that waited for the update stage is issued in issue cycles alone. The interface bounds a register access after `rst_n` from the start of cycle 0.
+
+Closed at release 2.4, each with its test or run, and still true:
 
 - A host read of the history entry being written no longer enables the macro's read port in the cycle in which port A writes it (bench `conflicts`).
 - Each LMS step is rounded and shifted with one value of mu, also across a write of `LMS_STEP` (bench `lms_limits`).
@@ -17,46 +22,48 @@ Closed at release 2.4, each with its test or run:
 - The seven registers of the per-phase bypass are in the scan chains (top chain 4 now 1,008 registers).
 - The interface, plan and integration notes state the twelve cases that a verifier had to guess.
 
-Open at release 2.4:
+Open at release 2.5:
 
-- The clock skew across both levels is 0.844 ns at the slow corner against the target of 0.8 ns (`clock-tree-report`). The latest sinks are LMS registers (`u_lms.cube_high`) that the global route and ECO stages clock later to meet setup on the LMS cube multiplier, and the last ECO stage could not take their skew buffers out without a setup miss. Sign-off's own clock check of each level passes.
 - The top's spare clusters miss both bars of their check (signoff/pending): 3.06% of the standard-cell area (bar 3%), and clock-tree buffers up to 770.8 um from a spare (bar 200 um).
 - The register port pair test (design review rows 25 and 26) runs on a copy of `ftic_regport` and `ftic_regfile` beside the design. It does not cover the reset wiring inside `frome_tic`, nor the split between the port's state, `reg_ack` and its read gate.
 - `reg_ack` can rise within two `reg_clk` cycles of an `rst_n` assertion, for an access performed before it and with its own data (doc/interface.rst, "Resets"). The `reg_clk` side learns of the assertion only through the acknowledge synchronizer, so it cannot hold `reg_ack` back in those two cycles.
 - The partition's two extra bench runs count for the mutant check but not at a release (28 of 30 at a release, 29 of 30 otherwise).
 - Density was not checked, since it needs the chip's fill, and no timing figure includes fill. No chip-level router has used the top's abstract for pin access.
+- The partition's flow, rebuilt at 4be563e, gave a layout that differed from release 2.4's (global route -0.011 ns against -0.003 ns). Rebuilt at a88bd34 it gave release 2.4's layout exactly. We did not find the cause, so a rebuild may not repeat a layout.
+- The top's last ECO stage estimates each edit on the previous extraction. Its estimates read up to 0.08 ns off the next extraction, which the skew cap's margin of 0.15 ns and the 0.05 ns setup margin of the stage's edits cover. The stage sizes only repair buffers, since a general setup repair there read 0.4 ns better than the extraction that followed.
+- The kit's extra DRC decks were not run on the release 2.5 layouts.
 
 The RTL in use is that of commit 0d9fc92 (doc/plan.rst, "RTL freeze"). The scripts, patch and sign-off configuration of the release 2.3 ECO (eco.mk, metal_eco.mk, eco/, flow/*/metal_eco_change.tcl, scripts/eco/, signoff/frome_tic.phase_bypass.toml, signoff/ftic_phase.metal_eco.toml, designs/frome_tic.phase_bypass.json) stay in the tree, outside the build and CI. They run at commit f0b2c9d.
 
 ## Targets
 
-Each figure names the run and commit that made it. runs/runs.rst has every run, and runs/release_2.4.rst the runs of this release. The partition's layout was built at 20e8b4f and the top's at 89dcd35, both by `make` from an empty build folder in this session, and each was signed off with `signoff run --record` (partition at f228443, top at 89dcd35). The own checks ran on the same databases at 89dcd35.
+Each figure names the run and commit that made it. runs/runs.rst has every run, and runs/release_2.5.rst the runs of this release. The partition's layout is that of release 2.4 (built at 20e8b4f), which `make phase` at a88bd34 built again byte for byte, and it was signed off again with `signoff run --record` at 06e4d1d. The top's layout was built by `make` at f17fbac and signed off with `signoff run --record` at f17fbac. The own checks ran on the same databases at f17fbac.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition +0.315 ns; top +0.188 ns on the partition's views; flat across both levels +0.025 ns (the flat check and the flow read the kit's Liberty, sign-off the platform's) | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35; flat: own checks on the release 2.4 databases, 89dcd35 |
-| Hold | fast corner, every mode | partition +0.047 ns; top +0.073 ns; flat +0.035 ns | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35; flat: own checks on the release 2.4 databases, 89dcd35 |
-| Register port clock | 25 MHz, asynchronous | met at both levels | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35 |
-| Scan shift | 25 MHz | met at both levels and flat; every chain shifts end to end in simulation (partition chains 514, 514, 514 and 513 flops; top chains 2,056, 2,056, 2,056, 2,052, 1,008 and 91) | check-scan-shift, own checks on the release 2.4 databases, 89dcd35 |
-| Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, top: release 2.4 sign-off record, layout of 89dcd35 |
-| Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, top: release 2.4 sign-off record, layout of 89dcd35 |
-| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.569 ns slow, 1.615 ns fast, over 9,276 sinks | clock-tree-report (flat, extracted), own checks on the release 2.4 databases, 89dcd35 |
-| Clock skew | at most 0.8 ns across both levels | 0.844 ns slow (missed, see above), 0.419 ns fast | clock-tree-report, own checks on the release 2.4 databases, 89dcd35 |
-| Clock-pin slew | at most 150 ps at the typical corner | partition 128.1 ps, top 112.2 ps | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35 |
-| Starting utilization | 52% in partitions | 51.5% without the spare cells, 52.7% with them, on the outline fixed at RTL freeze | check-floorplan on the placed partition, own checks on the release 2.4 databases, 89dcd35 |
-| Partition channels | at most 40 um | 39.84 um, all three | check-floorplan-top, own checks on the release 2.4 databases, 89dcd35 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.06%; top 0.68% | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35 |
-| Power | reported | partition 39.1 mW on the workload; whole block 168.7 mW (four partitions included) | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35 |
-| Cells | about 17,000 per partition, 12,000 at the top | 16,275 and 6,965 after synthesis; 23,132 and 13,362 placed in the final layouts, spares included | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35 |
-| Die | partition at 52%, top 4:1 | 1012.8 x 967.68 um and 4430.4 x 1107.5 um, as fixed at RTL freeze | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35 |
-| DRC, LVS | clean, no waiver | clean at both levels; the kit's extra decks were not run at release 2.4; density not checked, as it needs the chip's fill | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35 |
-| Antennas across the partition edge | the kit's rules | no ratio over 220 in the top's GDS | check-antenna-strict (own check, standing in for sign-off, which does not see them), own checks on the release 2.4 databases, 89dcd35 |
-| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three, flat too; 4 scan chains per partition and 6 at the top | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35; flat-timing, own checks on the release 2.4 databases, 89dcd35 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 97.7% and 96.3% | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 19 of 20 with its extra bench (28 of 30 and 18 of 20 at a release); top 27 of 30 and 20 of 20 (the survivors below) | partition: release 2.4 sign-off record, layout of 20e8b4f; top: release 2.4 sign-off record, layout of 89dcd35 |
-| Spare cells | about 2% of the standard-cell area (1.5 to 3%), every cell within 200 um of a spare flop and of each logic kind | partition 1.96%, 176.5 um at most; top 3.06%, clock-tree buffers up to 770.8 um from a spare (missed, see above) | check-spares, own checks on the release 2.4 databases, 89dcd35 |
+| Sample clock | 133 MHz (7.5 ns), setup uncertainty 250 ps, 5% OCV, extracted, slow corner | partition +0.315 ns; top +0.206 ns on the partition's views; flat across both levels +0.052 ns (the flat check and the flow read the kit's Liberty, sign-off the platform's) | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac; flat: own checks on the release 2.5 databases, f17fbac |
+| Hold | fast corner, every mode | partition +0.047 ns; top +0.072 ns; flat +0.039 ns | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac; flat: own checks on the release 2.5 databases, f17fbac |
+| Register port clock | 25 MHz, asynchronous | met at both levels | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac |
+| Scan shift | 25 MHz | met at both levels and flat; every chain shifts end to end in simulation (partition chains 514, 514, 514 and 513 flops; top chains 2,056, 2,056, 2,056, 2,052, 1,008 and 91) | check-scan-shift, own checks on the release 2.5 databases, f17fbac |
+| Latency | at most 13 cycles, identical for all phases | 12 cycles, spread 0 | bench `workload`, top: release 2.5 sign-off record, f17fbac |
+| Throughput | one corrected sample per phase per cycle | 4.00 samples per cycle | bench `workload`, top: release 2.5 sign-off record, f17fbac |
+| Clock insertion | at most 5.1 ns at every flop and SRAM, across both levels | 3.419 ns slow, 1.557 ns fast, over 9,276 sinks | clock-tree-report (flat, extracted), own checks on the release 2.5 databases, f17fbac |
+| Clock skew | at most 0.8 ns across both levels | 0.655 ns slow, 0.363 ns fast | clock-tree-report, own checks on the release 2.5 databases, f17fbac |
+| Clock-pin slew | at most 150 ps at the typical corner | partition 128.1 ps, top 108.0 ps | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac |
+| Starting utilization | 52% in partitions | 51.5% without the spare cells, 52.7% with them, on the outline fixed at RTL freeze | check-floorplan on the placed partition, own checks on the release 2.5 databases, f17fbac |
+| Partition channels | at most 40 um | 39.84 um, all three | check-floorplan-top, own checks on the release 2.5 databases, f17fbac |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.06%; top 0.68% | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac |
+| Power | reported | partition 39.1 mW on the workload; whole block 168.7 mW (four partitions included) | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac |
+| Cells | about 17,000 per partition, 12,000 at the top | 16,275 and 6,965 after synthesis; 23,132 and 13,359 placed in the final layouts, spares included | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac |
+| Die | partition at 52%, top 4:1 | 1012.8 x 967.68 um and 4430.4 x 1107.5 um, as fixed at RTL freeze | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac |
+| DRC, LVS | clean, no waiver | clean at both levels; the kit's extra decks were not run at release 2.5; density not checked, as it needs the chip's fill | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac |
+| Antennas across the partition edge | the kit's rules | no ratio over 220 in the top's GDS | check-antenna-strict (own check, standing in for sign-off, which does not see them), own checks on the release 2.5 databases, f17fbac |
+| Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three, flat too; 4 scan chains per partition and 6 at the top | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac; flat-timing, own checks on the release 2.5 databases, f17fbac |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 97.7% and 96.3% | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 19 of 20 with its extra bench (28 of 30 and 18 of 20 at a release); top 27 of 30 and 20 of 20 (the survivors below) | partition: release 2.5 sign-off record, 06e4d1d (layout of 20e8b4f); top: release 2.5 sign-off record, f17fbac |
+| Spare cells | about 2% of the standard-cell area (1.5 to 3%), every cell within 200 um of a spare flop and of each logic kind | partition 1.96%, 176.5 um at most; top 3.06%, clock-tree buffers up to 770.8 um from a spare (missed, see above) | check-spares, own checks on the release 2.5 databases, f17fbac |
 
-The open items that sign-off could judge stand in signoff/pending: the top's spare share and reach. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is faster on the long paths at the slow corner: the top's worst path, from `u_lms.gap[0]` to `lms_dropped[0]`, read -0.259 ns in the flow and -0.049 ns in sign-off before the last ECO stage. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
+The open items that sign-off could judge stand in signoff/pending: the top's spare share and reach. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is faster on the long paths at the slow corner: the top's worst path in the flow and the flat check, from `u_lms.term[0]` to `u_lms.phi[13]`, reads +0.052 ns there, and sign-off's worst setup at the top is +0.206 ns. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
 
 ## Surviving mutants
 
