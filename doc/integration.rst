@@ -219,7 +219,7 @@ Clock
 
 ``clk`` enters on Metal2 in the channel between partitions 1 and 2, and drives an ``sg13g2_buf_16`` 30 um inside the north edge. The trunk runs down that channel to the south band. From there an H of equal buffers and wire reaches the four partitions' clock pins, in the middle of their south edges, and a branch with its own tree reaches the top's registers, which the flow balances against the partitions' registers. ``reg_clk`` has a tree of its own in the south band. The plan ("Clocking") caps the insertion at 5.1 ns and the skew at 0.8 ns, over every register and SRAM clock pin of both levels.
 
-Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracted with the flow's SPEF of both levels, every driver annotated, with the 5% OCV of the constraints. The first three rows come from the clock-tree report that closing11 ran among its own checks. The next six come from a flat arrival session that we ran on the flat netlists and SPEF of closing11 in a scratch ``sta`` session, reading the func constraints with the same clock arrival code as the clock-tree report. The two references come from the hand-off run and agree with sign-off within 3 ps, and the port skew comes from sign-off, which extracts afresh.
+Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracted with the flow's SPEF of both levels, every driver annotated, with the 5% OCV of the constraints, on the release 2.5 databases (runs/release_2.5.rst). The first three rows come from the clock-tree report among the own checks at f17fbac. The next six come from a flat arrival session that we ran on the same flat netlists and SPEF in a scratch ``sta`` session, reading the func constraints with the same clock arrival code as the clock-tree report. The SRAM rows count the functional and BIST clock pins of the 16 macros. The two references come from the hand-off run, and the port skew comes from sign-off, which extracts afresh.
 
 .. list-table::
    :header-rows: 1
@@ -229,57 +229,57 @@ Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracte
      - Fast (ns)
      - Run, commit
    * - Insertion at the latest sink, both levels
-     - 3.683
-     - 1.591
-     - clock-tree report, closing11, 4a6698e
+     - 3.419 (``u_lms.cube_high[15]``)
+     - 1.557 (``u_lms.cube_high[15]``)
+     - clock-tree report, release 2.5, f17fbac
    * - Skew across both levels
-     - 0.710
-     - 0.341
+     - 0.655
+     - 0.363
      - the same run
    * - Earliest sink (a register of the top)
-     - 2.974 (``u_lms.aged_arrival[25]``)
-     - 1.250 (``u_regfile.command_addr[4]``)
+     - 2.764 (``bypass[1]``)
+     - 1.195 (``read_data[24]``)
      - the same run
-   * - SRAM clock pins (``A_CLK`` of all 16, ``B_CLK`` of the 8 history macros)
-     - 3.062 to 3.244
-     - 1.342 to 1.452
-     - flat arrival session on closing11, 4a6698e
-   * - Registers of the partitions
-     - 3.095 to 3.683, mean 3.315
-     - 1.363 to 1.591, mean 1.461
+   * - SRAM clock pins (48)
+     - 2.823 to 3.070, mean 2.964
+     - 1.270 to 1.369, mean 1.321
+     - flat arrival session on the release 2.5 databases, f17fbac
+   * - Registers of the partitions (8,220)
+     - 3.062 to 3.368, mean 3.178
+     - 1.341 to 1.541, mean 1.409
      - the same session
-   * - Registers of the top
-     - 2.974 to 3.545, mean 3.124
-     - 1.250 to 1.554, mean 1.379
+   * - Registers of the top (1,008)
+     - 2.764 to 3.419, mean 2.946
+     - 1.195 to 1.557, mean 1.307
      - the same session
    * - Registers that capture ``adc0_data`` to ``adc3_data``
-     - 3.282 to 3.438
-     - 1.451 to 1.526
+     - 3.141 to 3.199
+     - 1.398 to 1.437
      - the same session
    * - Registers that launch ``out_data`` and ``out_valid``
-     - 2.974 to 3.294
-     - 1.313 to 1.509
+     - 2.906 to 2.955
+     - 1.308 to 1.333
      - the same session
    * - Registers that capture ``ref_data`` and ``ref_valid``
-     - 2.974 to 3.244
-     - 1.314 to 1.444
+     - 2.922 to 3.058
+     - 1.303 to 1.408
      - the same session
-   * - Reference of the ``clk`` port budgets, mean over the top's 990 registers
-     - 2.952
-     - 1.297
-     - ``make handoff`` on closing11, 4a6698e, partitions as their timing views
-   * - Reference of the ``reg_clk`` port budgets, mean over its 94 registers
-     - 1.025
-     - 0.412
+   * - Reference of the ``clk`` port budgets: the late arrival at the top register that ``at_mean_arrival`` chooses
+     - 2.946 (``out_data[31]``)
+     - 1.307 (``u_lms.locked``)
+     - ``make handoff`` on the release 2.5 databases, f17fbac, partitions as their timing views
+   * - Reference of the ``reg_clk`` port budgets, chosen in the same way among its 91 registers
+     - 1.580
+     - 0.604
      - the same run
    * - Port skew, the farthest port register from its level's mean (limit 0.5)
-     - 0.276 in the partition, 0.185 at the top
-     - 0.090 and 0.123
-     - sign-off of each level, closing11, 4a6698e
+     - 0.166 in the partition, 0.106 at the top
+     - 0.120 and 0.094
+     - sign-off of each level, release 2.5 (partition at 06e4d1d, top at f17fbac)
 
 The sub-ADC output registers, the receiver of ``out_data`` and the reference ADC are clocked by the converter's own tree. Every port budget of the block counts from the mean clock arrival at the top's own registers of the port's clock, and not from the ``clk`` pin (the constraints use the sign-off helper ``at_mean_arrival``). If the converter's tree delivers the clock to its registers at our reference arrival, measured from the point where the two trees part, each budget below is a plain share of the cycle between two registers, and our insertion does not shorten it. A converter register clocked earlier than our reference gains that difference in setup margin on a sub-ADC word and loses it in hold margin, and for ``out_data`` the reverse holds at the receiver. The chip team should therefore balance the converter's tree to the reference rows of the table at each corner. The insertion cap is what keeps our reference close to a tree of the converter's size.
 
-Note that the sub-ADC words are captured inside the partitions, which the extracted layout clocks later than the top's registers. This adds to the setup margin of those inputs. Their hold check at the top uses the partitions' timing views and is met in the sign-off of the top and in the flat timing of closing11. The flat session reads the top's registers about 0.17 ns later at the slow corner (mean 3.124 ns) than the reference, which comes from the top's own extraction with the partitions as timing views.
+Note that the sub-ADC words are captured inside the partitions, which the extracted layout clocks later than the top's registers (a mean of 3.178 ns against 2.946 ns at the slow corner). This adds to the setup margin of those inputs. Their hold check at the top uses the partitions' timing views and is met in the sign-off of the top and in the flat timing of release 2.5. The flat session's mean over the top's registers equals the reference at both corners (2.946 and 1.307 ns).
 
 Port budgets
 ------------

@@ -31,7 +31,7 @@ Flow, commit by commit:
 - 25abb0b. The last ECO stage acts on paths short of the 0.05 ns setup margin rather than of zero.
 - f17fbac. The last ECO stage upsizes the two smallest repair buffers on paths short of the margin to ``sg13g2_buf_4``. At 25abb0b, four of them in a row took 1.2 ns of the path from ``u_lms.phi[13]`` to ``u_lms.cube_high[16]``, which missed by 0.005 ns.
 
-Documents: issue 31's two sentences (510c8d2), and the plan's "Clocking" now states the cap (7889d25).
+Documents: issue 31's two sentences (510c8d2), the plan's "Clocking" now states the cap (7889d25), and the integration notes' "Clock" table gives the arrivals of the release 2.5 layout.
 
 Runs
 ----
@@ -96,6 +96,12 @@ Every run used /work/main, with build/ linked to a cache folder that was empty w
    * - Own checks (the commands of ``make signoff`` after the sign-offs)
      - f17fbac
      - all pass but the top's spare check, listed
+   * - ``signoff run -j 6 signoff/ftic_phase.toml --release`` and ``signoff run -j 6 signoff/frome_tic.toml --release``, side by side, each with an ``--out`` of its own
+     - 34eb19d, same databases
+     - SIGNOFF PASS at both (30 and 31 passed)
+   * - ``make handoff``, ``make handoff-bad``
+     - 34eb19d, same databases
+     - every view read back (267 s on 3 threads), every broken view failed; the spare lists are those of doc/spares_ftic_phase.csv and doc/spares_frome_tic.csv, unchanged
 
 Verdicts and slack
 ------------------
