@@ -161,3 +161,8 @@ The plan for the per-phase bypass, a metal-only change of the release 2.2 top, w
      - minor
      - Channels of 39.84 um (83 sites), held by the top's floorplan check
      - ``make check-floorplan-top``, and ``check-floorplan-top-bad`` with the last partition one site further east
+   * - 28
+     - The top's global route stage and first ECO round give registers still short of setup later clocks with no bound, and the last ECO stage keeps the skew buffers whose setup needs them: release 2.4 clocked ``u_lms.cube_high[16]`` 0.844 ns after the earliest sink of either level, over the 0.8 ns limit
+     - major
+     - Every stage that delays a clock stops at a cap: in the top, the earliest sink of either level plus 0.65 ns, from the partition's late arrival at its earliest sink; in the partition, the latest register of its own tree. The top moves launch clocks earlier within the same window (doc/plan.rst, "Clocking")
+     - ``clock-tree-report``: 0.844 ns on the release 2.4 databases, 0.655 ns on release 2.5's (runs/release_2.5.rst)

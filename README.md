@@ -4,7 +4,7 @@ FROME-TIC is the four-phase Volterra interleave corrector of a 533 MS/s converte
 
 ![Top level, routed](runs/frome_tic_routed.png)
 
-**Release 2.5: both levels are signed off (SIGNOFF PASS, 29 and 30 passed), and the own checks pass but for the top's spare cells, which stand in signoff/pending.** The top is laid out anew so that the clock skew across both levels is within 0.8 ns again: 0.655 ns at the slow corner, where release 2.4 read 0.844 ns. The partition's layout is that of release 2.4. The release record is runs/release_2.5.rst.
+**Release 2.5: both levels are signed off (SIGNOFF PASS, 29 and 30 passed; release bars 30 and 31), and the own checks pass but for the top's spare cells, which stand in signoff/pending.** The top is laid out anew so that the clock skew across both levels is within 0.8 ns again: 0.655 ns at the slow corner, where release 2.4 read 0.844 ns (doc/design_review.rst, row 28). The partition's layout is that of release 2.4. The release record is runs/release_2.5.rst.
 
 Closed at release 2.5, each with its test or run:
 
