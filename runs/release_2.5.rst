@@ -1,7 +1,7 @@
 Release 2.5
 ===========
 
-Release 2.5 brings the clock skew across both levels back under its limit (issue 30: release 2.4 read 0.844 ns against 0.8 ns) and changes two sentences of the plan and the interface (issue 31). The RTL is that of 0d9fc92, unchanged. The partition's layout is unchanged: rebuilt by ``make phase`` at a88bd34, its DEF, timing views and abstract are byte for byte those of release 2.4, and ``strmcmp`` finds its GDS equal. The top is laid out anew at f17fbac.
+Release 2.5 brings the clock skew across both levels back under its limit (issue 30: release 2.4 read 0.844 ns against 0.8 ns) and changes two sentences of the plan and the interface (issue 31). The RTL is that of 0d9fc92, unchanged. The partition's layout is unchanged: rebuilt by ``make phase`` at a88bd34, its DEF, timing views and abstract are byte for byte those of release 2.4, and ``strmcmp`` finds its GDS equal. The top is laid out anew at f17fbac; later commits change only comments in its flow (flow/frome_tic/eco_last.tcl) and records.
 
 Cause of the release 2.4 miss
 -----------------------------

@@ -106,9 +106,7 @@ puts "eco_last: $moved registers moved to a nearer clock leaf"
 # The cap of the skew across both levels (useful_skew_cap, from the earliest
 # sink of either level) holds on the extracted parasitics too: every skew
 # buffer that leaves its register past the cap is taken out again, last
-# buffer first, whatever the register's setup. Release 2.4 kept those whose
-# setup needed them, and clocked u_lms.cube_high[16] 0.844 ns after the
-# earliest sink in the flat clock-tree report.
+# buffer first, whatever the register's setup.
 set skew_cap [useful_skew_cap]
 set removed 0
 set over {}
@@ -157,10 +155,10 @@ for {set pass 0} {$pass < $eco_last_passes} {incr pass} {
 }
 # WEAK BUFFERS
 # Repair buffers of the two smallest sizes on paths still short of the margin
-# become sg13g2_buf_4, which keeps their pins and nets: at 7889d25 four of
-# them in a row (sg13g2_buf_1 and sg13g2_buf_2, with fanouts of 3 to 8) took
-# 1.2 ns of the path from u_lms.phi[13] to u_lms.cube_high[16], which missed
-# by 0.005 ns. Clock and hold buffers keep their size.
+# become sg13g2_buf_4, which keeps their pins and nets: four of them in a row
+# (sg13g2_buf_1 and sg13g2_buf_2, with fanouts of 3 to 8) took 1.2 ns of the
+# path from u_lms.phi[13] to u_lms.cube_high[16]. Clock and hold buffers keep
+# their size.
 set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 set pins [lsort -unique [concat {*}[lmap path [find_timing_paths -path_delay max -slack_max $setup_margin \
   -group_path_count 100 -endpoint_path_count 1] {lmap point [get_property $path points] {get_full_name [get_property $point pin]}}]]]
