@@ -12,7 +12,7 @@ Three stages of the top clocked registers later with no bound that the flat cloc
 - The first ECO round did the same once more, also with no cap.
 - The last ECO stage (flow/frome_tic/eco_last.tcl) had a cap, but kept every skew buffer whose register's setup needed it, and counted the cap from the partitions' ``min_clock_tree_path``, an early arrival, where the flat report counts late arrivals.
 
-The latest sinks were ``u_lms.cube_high[15]`` and ``[16]`` at 3.569 ns, against 2.725 ns at a partition 0 history macro.
+The latest sink was ``u_lms.cube_high[16]`` at 3.569 ns, against 2.725 ns at a partition 0 history macro.
 
 What changed
 ------------
@@ -24,8 +24,8 @@ Flow, commit by commit:
   - the top's is the earliest sink of either level plus the 0.8 ns limit, less a margin.
 - 175c022. The top's first ECO round balances the partitions' clock pins on extracted parasitics: 1.331, 1.337, 1.429 and 1.455 ns before, with one buffer in front of partitions 0 and 1. The clock tree stage balances them on a global route, where they read alike. The last ECO stage takes out every skew buffer past the cap, whatever the register's setup.
 - b69de4f. The last ECO stage routes again every net of an instance whose pins it swapped or reconnected.
-- a1f769a, 2d29841. ``advance_launch_clocks`` (flow/frome_tic/settings.tcl) moves a register that starts a short path to the net of a nearby ungated clock buffer that is clocked earlier. The move needs a free fanout place on that net and room on the register's own input paths, and it never takes the register below the earliest sink. The last ECO stage no longer sizes cells: its estimate on the rerouted nets read +0.07 ns where the next extraction read -0.33 ns.
-- a88bd34. ``delay_capture_clocks`` judges a register's own paths over every path group, since a register with paths in two groups stopped it with STA-2201. The last ECO stage moves a load on a short path off hold repair's delay cell, where hold allows. ``u_lms.job[36]`` drove the cube multiplier through the 0.8 ns delay cell of a scan hop.
+- a1f769a, 2d29841. ``advance_launch_clocks`` (flow/frome_tic/settings.tcl) moves a register that starts a short path to the net of a nearby ungated clock buffer that is clocked earlier. The move needs a free fanout place on that net and room on the register's own input paths, and it never takes the register below the earliest sink. The last ECO stage's sizing leaves pin swaps out, since a swapped pin has no place in its net's extracted parasitics.
+- a88bd34. ``delay_capture_clocks`` judges a register's own paths over every path group, since a register with paths in two groups stopped it with STA-2201. The last ECO stage moves a load on a short path off hold repair's delay cell, where hold allows: ``u_lms.job[36]`` drove the cube multiplier through the 0.8 ns delay cell of a scan hop. It no longer sizes cells, since its estimate on the rerouted nets read +0.07 ns where the next extraction read -0.33 ns.
 - 06e4d1d. The partition's abstract stage writes the late arrival at its earliest and latest clock sink (build/ftic_phase/ftic_phase_CORNER.sinks). The top counts the cap from the earliest. The view's ``min_clock_tree_path`` read 0.08 ns lower.
 - 7889d25. Launch clocks move earlier only in the last ECO stage, and the cap keeps 0.15 ns for what a stage cannot see until the next extraction (details under Runs).
 - 25abb0b. The last ECO stage acts on paths short of the 0.05 ns setup margin rather than of zero.
@@ -36,7 +36,7 @@ Documents: issue 31's two sentences (510c8d2), the plan's "Clocking" now states 
 Runs
 ----
 
-Every run used /work/main, with build/ linked to a cache folder that was empty when the session began, on 8 threads unless said otherwise. The scratch runs ran the top's stages from the clock tree on, on 6 threads, in folders of their own, with scripts in /tmp that were not committed.
+Every run used /work/main, with build/ linked to a cache folder that was empty when the session began, on 8 threads unless said otherwise. The scratch runs ran the top's stages from the clock tree on (or its last ECO stage alone), on 4 or 6 threads, in folders of their own, with scripts in /tmp that were not committed.
 
 .. list-table::
    :header-rows: 1
