@@ -49,11 +49,11 @@ Every run used /work/main, with build/ linked to a cache folder that was empty w
      - The partition's global route read -0.011 ns against -0.003 ns at release 2.4, and its layout differed from release 2.4's. We did not find why. ``signoff run --record`` passed it (SIGNOFF PASS, 29 passed, +0.316 ns and +0.053 ns); the run at a88bd34 superseded it, and its record was not kept
    * - Scratch top on the release 2.4 partition and placement, cap of 4be563e and 175c022
      - 4be563e, 175c022
-     - Flat clock-tree report PASS, skew 0.685 ns slow and 0.369 ns fast. Flat setup -0.178 ns at ``u_lms.cube_high[16]``, the only endpoint that failed
+     - Flat clock-tree report PASS, skew 0.685 ns slow and 0.369 ns fast. Flat setup -0.178 ns at ``u_lms.cube_high[16]``, the only endpoint that failed. The last ECO stage's 17 pin swaps kept their old wires
    * - The same scratch, last ECO stage only, with its changes one at a time
      - b69de4f, a1f769a, a88bd34
      - Flat setup, in turn:
-       - -0.168 ns, with the pin-swapped wires kept;
+       - -0.168 ns in the top's own view, with the pin-swapped nets routed again;
        - -0.039 ns, with launch moves and pin swaps;
        - -0.329 ns, with sizing but no swaps;
        - -0.049 ns, with no sizing;
