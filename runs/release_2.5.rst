@@ -102,6 +102,9 @@ Every run used /work/main, with build/ linked to a cache folder that was empty w
    * - ``make handoff``, ``make handoff-bad``
      - 34eb19d, same databases
      - every view read back (267 s on 3 threads), every broken view failed; the spare lists are those of doc/spares_ftic_phase.csv and doc/spares_frome_tic.csv, unchanged
+   * - ``.ci/run`` on a fresh clone with an empty HOME, then once more in the same clone after pulling
+     - 34eb19d, then 71f79f2
+     - ran to its end in 11 min 45 s with no failed step (its exit status was not kept), then exit 0
 
 Verdicts and slack
 ------------------
