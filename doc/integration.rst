@@ -219,7 +219,7 @@ Clock
 
 ``clk`` enters on Metal2 in the channel between partitions 1 and 2, and drives an ``sg13g2_buf_16`` 30 um inside the north edge. The trunk runs down that channel to the south band. From there an H of equal buffers and wire reaches the four partitions' clock pins, in the middle of their south edges, and a branch with its own tree reaches the top's registers, which the flow balances against the partitions' registers. ``reg_clk`` has a tree of its own in the south band. The plan ("Clocking") caps the insertion at 5.1 ns and the skew at 0.8 ns, over every register and SRAM clock pin of both levels.
 
-Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracted with the flow's SPEF of both levels, every driver annotated, with the 5% OCV of the constraints. The first three rows come from the clock-tree report among the own checks on the databases of ac7be75 (runs/repeatable_flow.rst). The other rows are of the release 2.5 databases (runs/release_2.5.rst) and were not measured again. Those six come from a flat arrival session that we ran on the flat netlists and SPEF of release 2.5 in a scratch ``sta`` session, reading the func constraints with the same clock arrival code as the clock-tree report. The SRAM rows count the functional and BIST clock pins of the 16 macros. The two references come from the hand-off run, and the port skew comes from sign-off, which extracts afresh.
+Arrivals are the late arrival of the rising edge after the ``clk`` pin, on the databases of ac7be75, whose partition is the one built at e443f09, extracted with the flow's SPEF of both levels, every driver annotated, with the 5% OCV of the constraints. The first three rows come from the clock-tree report among the own checks. The arrival rows below them come from a flat arrival session on the same netlists and SPEF, which reads the func constraints and uses the clock arrival code of that report (runs/repeatable_flow.rst, "Integration figures"). The SRAM rows count the functional and BIST clock pins of the 16 macros, and the register rows leave out the 302 spare registers, whose clock pins are tied low. The two references come from ``make handoff``, and the port skew comes from sign-off, which extracts afresh.
 
 .. list-table::
    :header-rows: 1
@@ -241,45 +241,45 @@ Arrivals are the late arrival of the rising edge after the ``clk`` pin, extracte
      - 1.239 (``u_regfile.u_request_sync.first``)
      - the same run
    * - SRAM clock pins (48)
-     - 2.823 to 3.070, mean 2.964
-     - 1.270 to 1.369, mean 1.321
-     - flat arrival session on the release 2.5 databases, f17fbac
+     - 2.875 to 2.974, mean 2.930
+     - 1.275 to 1.305, mean 1.290
+     - flat arrival session, ac7be75
    * - Registers of the partitions (8,220)
-     - 3.062 to 3.368, mean 3.178
-     - 1.341 to 1.541, mean 1.409
+     - 3.068 to 3.337, mean 3.184
+     - 1.341 to 1.455, mean 1.398
      - the same session
    * - Registers of the top (1,008)
-     - 2.764 to 3.419, mean 2.946
-     - 1.195 to 1.557, mean 1.307
+     - 2.812 to 3.443, mean 3.032
+     - 1.239 to 1.607, mean 1.364
      - the same session
-   * - Registers that capture ``adc0_data`` to ``adc3_data``
-     - 3.141 to 3.199
-     - 1.398 to 1.437
+   * - Registers that capture ``adc0_data`` to ``adc3_data`` (56)
+     - 3.197 to 3.234
+     - 1.409 to 1.438
      - the same session
-   * - Registers that launch ``out_data`` and ``out_valid``
-     - 2.906 to 2.955
-     - 1.308 to 1.333
+   * - Registers that launch ``out_data`` and ``out_valid`` (65)
+     - 2.946 to 3.089
+     - 1.330 to 1.410
      - the same session
-   * - Registers that capture ``ref_data`` and ``ref_valid``
-     - 2.922 to 3.058
-     - 1.303 to 1.408
+   * - Registers that capture ``ref_data`` and ``ref_valid`` (35)
+     - 2.889 to 3.277
+     - 1.298 to 1.531
      - the same session
    * - Reference of the ``clk`` port budgets: the late arrival at the top register that ``at_mean_arrival`` chooses
-     - 2.946 (``out_data[31]``)
-     - 1.307 (``u_lms.locked``)
-     - ``make handoff`` on the release 2.5 databases, f17fbac, partitions as their timing views
+     - 3.032 (``u_lms.half_high[18]``)
+     - 1.363 (``read_data[29]``)
+     - ``make handoff``, ac7be75, partitions as their timing views
    * - Reference of the ``reg_clk`` port budgets, chosen in the same way among its 91 registers
-     - 1.580
-     - 0.604
+     - 1.307 (``u_reg_reset_sync.first``)
+     - 0.511 (``reg_rdata[7]``)
      - the same run
-   * - Port skew, the farthest port register from its level's mean (limit 0.5)
-     - 0.166 in the partition, 0.106 at the top
-     - 0.120 and 0.094
-     - sign-off of each level, release 2.5 (partition at 06e4d1d, top at f17fbac)
+   * - Port skew of ``clk``, the farthest port register from its level's mean (limit 0.5)
+     - 0.141 in the partition, 0.234 at the top
+     - 0.049 and 0.159
+     - sign-off of each level (partition at e443f09, top at ac7be75)
 
 The sub-ADC output registers, the receiver of ``out_data`` and the reference ADC are clocked by the converter's own tree. Every port budget of the block counts from the mean clock arrival at the top's own registers of the port's clock, and not from the ``clk`` pin (the constraints use the sign-off helper ``at_mean_arrival``). If the converter's tree delivers the clock to its registers at our reference arrival, measured from the point where the two trees part, each budget below is a plain share of the cycle between two registers, and our insertion does not shorten it. A converter register clocked earlier than our reference gains that difference in setup margin on a sub-ADC word and loses it in hold margin, and for ``out_data`` the reverse holds at the receiver. The chip team should therefore balance the converter's tree to the reference rows of the table at each corner. The insertion cap is what keeps our reference close to a tree of the converter's size.
 
-Note that the sub-ADC words are captured inside the partitions, which the extracted layout clocks later than the top's registers (a mean of 3.178 ns against 2.946 ns at the slow corner). This adds to the setup margin of those inputs. Their hold check at the top uses the partitions' timing views and is met in the sign-off of the top and in the flat timing of release 2.5. The flat session's mean over the top's registers equals the reference at both corners (2.946 and 1.307 ns).
+Note that the sub-ADC words are captured inside the partitions, which the extracted layout clocks later than the reference of the ``clk`` budgets (3.197 to 3.234 ns against 3.032 ns at the slow corner). This adds to the setup margin of those inputs and takes from their hold margin. Their hold check at the top uses the partitions' timing views and is met in the sign-off of the top and in the flat timing of ac7be75. The flat session's mean over the top's registers is within 1 ps of the reference at both corners (3.032 and 1.364 ns against 3.032 and 1.363 ns).
 
 Port budgets
 ------------
@@ -556,14 +556,14 @@ The placement stage (flow/spares.tcl, called from flow/LEVEL/place.tcl after the
      - Largest distance from a cell to a spare of each kind
    * - ``ftic_phase``
      - 510 (30), 390 without the tie cells
-     - 1.96% (7,076 of 361,303 um2)
+     - 1.96% (7,076 of 361,423 um2)
      - 166.9 to 176.5 um, the registers 172.6 um
    * - ``frome_tic``
      - 372 (31), 279 without the tie cells
-     - 3.06% (6,075 of 198,408 um2)
-     - up to 770.8 um at the clock trunk in the channel between partitions 1 and 2; the logic within 200 um
+     - 3.18% (6,075 of 191,319 um2)
+     - 811.1 to 832.3 um, the registers 811.1 um, the farthest cell for every kind being the trunk buffer ``clock_trunk_1`` in the channel between partitions 1 and 2. Leaving out the clock tree (the cells that drive a clock net, and the tree's dummy loads), 10 hold delay cells next to the wrap register in the north-east corner, nine of them on phase 3's ``smp_e_out``, lie 203.6 to 218.9 um from a spare of one kind or more, and every other cell lies within 200 um
 
-These figures come from the own spare check (``make -f checks.mk check-spares``) on the release 2.5 databases (runs/release_2.5.rst). The top misses both of the check's bars. Its cells lie in bands round the four partitions on a 4.4 mm strip, so covering them takes more clusters per unit of area than the partition does, and the clock trunk, which the next stage builds down the channel between partitions 1 and 2, lies beyond the clusters placed with the logic. Clusters added after the tree brought the share to 4.96% in a scratch run of the release 2.2 top. A metal change at one of those buffers would use the nearest cluster in the south band, with a longer wire.
+These figures come from the own spare check (``make -f checks.mk check-spares``) on the databases of ac7be75, and the figures that leave out the clock tree from a scratch measure on the top's database with the check's distance rule (runs/repeatable_flow.rst, "Integration figures"). The top misses both of the check's bars. Its cells lie in bands round the four partitions on a 4.4 mm strip, so covering them takes more clusters per unit of area than the partition does. The clock trunk, which the next stage builds down the channel between partitions 1 and 2, and the hold delay cells that the later stages add lie beyond the clusters placed with the logic. Clusters added after the tree brought the share to 4.96% in a scratch run of the release 2.2 top. A metal change at one of those cells would use the nearest cluster, with a longer wire.
 
 The hand-off carries the list of spares of each level, with master, cluster, location and orientation (``spares_LEVEL.csv``, written by scripts/handoff/spare_list.py), and doc/spares_ftic_phase.csv and doc/spares_frome_tic.csv hold the same lists for the release. runs/ftic_phase_spares.png and runs/frome_tic_spares.png show the clusters.
 

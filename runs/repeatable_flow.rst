@@ -214,6 +214,91 @@ The worst path on the top's global route is the LMS drop counter path, ``u_lms.g
 
 Global placement ignored the net weights, and the region unless it had a group. With the group, it packed the LMS into the east end, away from the logic that it serves. With more useful-skew passes the other bits of the drop counter came to about 3.66 ns at the slow corner, and bit 0 stayed at 3.19 ns. We take it that the paths from bit 0 into the higher bits leave it less than the 1.0 ns of room that a later clock needs, and did not check this. Only the counter guide passed the floor of -0.7 ns on both layouts, and it is the only one that went in.
 
+Integration figures
+-------------------
+
+The clock and spare figures of the integration notes ("Clock" and "Spare cells") were taken on the databases of ac7be75, whose partition is the one built at e443f09, with no layout run.
+
+- **Flat arrival session.** Two scratch ``sta`` sessions, one a corner, ran scripts/flat_timing.tcl in func mode on the netlists that the clock-tree report had written and on the flow's final SPEF of both levels. They then grouped the sinks that scripts/clock_arrivals.tcl lists and took the late arrival of ``clk`` at each. The port rows take the clock pin of each register at the end of a path from ``adc0_data`` to ``adc3_data`` or from ``ref_data`` and ``ref_valid``, or at the start of a path to ``out_data`` and ``out_valid`` (``find_timing_paths``). The sessions' annotation and slack lines equal those of the clock-tree report (102,416 of 102,416 drivers annotated, +0.095 ns setup at the slow corner, +0.050 ns hold at the fast corner), and so do their earliest and latest sinks. The session scripts were not committed.
+- **Spare reach without the clock tree.** A scratch OpenROAD Python script read the top's final database and took, for each kind of spare, the largest distance from a cell with a signal output to its nearest spare of that kind, centre to centre, as the spare check does. It split the 11,014 cells that the check judges into the 884 that drive a clock net or are dummy loads of the tree (``clkload*``) and the 10,130 others. Over all cells it gave the check's figures.
+- **References** of the port budgets: ``make handoff`` (``resolve frome_tic.func.slow`` and ``.fast``). **Port skew**: the ``port_skew`` items of each level's sign-off record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (ns)
+     - Fast (ns)
+   * - SRAM clock pins (48)
+     - 2.875 to 2.974, mean 2.930
+     - 1.275 to 1.305, mean 1.290
+   * - Registers of the partitions (8,220 of 8,460 clock pins; the others are spare registers with their clock tied low)
+     - 3.068 to 3.337, mean 3.184
+     - 1.341 to 1.455, mean 1.398
+   * - Registers of the top on ``clk`` (1,008)
+     - 2.812 to 3.443, mean 3.032
+     - 1.239 to 1.607, mean 1.364
+   * - Registers after ``adc0_data`` to ``adc3_data`` (56)
+     - 3.197 to 3.234
+     - 1.409 to 1.438
+   * - Registers before ``out_data`` and ``out_valid`` (65)
+     - 2.946 to 3.089
+     - 1.330 to 1.410
+   * - Registers after ``ref_data`` and ``ref_valid`` (35)
+     - 2.889 to 3.277
+     - 1.298 to 1.531
+   * - Reference of ``clk``, late arrival (``make handoff``)
+     - 3.032 at ``u_lms.half_high[18]``
+     - 1.363 at ``read_data[29]``
+   * - Reference of ``reg_clk``, late arrival (``make handoff``)
+     - 1.307 at ``u_reg_reset_sync.first``
+     - 0.511 at ``reg_rdata[7]``
+   * - Port skew of ``clk`` (sign-off)
+     - partition 0.141, top 0.234
+     - partition 0.049, top 0.159
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare kind
+     - Clock tree, largest distance (um)
+     - Other cells, largest distance (um)
+     - Other cells over 200 um
+   * - registers
+     - 811.1
+     - 210.2
+     - 4
+   * - ``sg13g2_a21oi_1``
+     - 826.5
+     - 218.7
+     - 9
+   * - ``sg13g2_buf_4``
+     - 823.4
+     - 208.1
+     - 2
+   * - ``sg13g2_inv_1``
+     - 832.3
+     - 203.6
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 823.8
+     - 215.1
+     - 6
+   * - ``sg13g2_nand2_1``
+     - 830.6
+     - 218.9
+     - 10
+   * - ``sg13g2_nor2_1``
+     - 822.5
+     - 217.6
+     - 8
+   * - ``sg13g2_xnor2_1``
+     - 819.5
+     - 204.2
+     - 1
+
+The farthest clock cell is ``clock_trunk_1`` (2116.6, 739.0 um) for every kind. The other cells over 200 um are 10 hold delay cells (``sg13g2_dlygate4sd3_1``) between x = 4198 and 4342 um in the north-east corner, next to the wrap register. Nine of them delay phase 3's ``smp_e_out`` and the tenth follows the port buffer ``input5021``. The farthest is ``hold7318`` (4198.8, 1075.4 um). The spare check's pending reason had named the clock-tree buffers alone. It now names these cells too.
+
 Open
 ----
 

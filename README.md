@@ -30,7 +30,7 @@ Closed at release 2.4, each with its test or run, and still true:
 
 Open at ac7be75:
 
-- The top's spare clusters miss both bars of their check (signoff/pending): 3.18% of the standard-cell area (bar 3%), and clock-tree buffers up to 811.1 um from a spare (bar 200 um).
+- The top's spare clusters miss both bars of their check (signoff/pending): 3.18% of the standard-cell area (bar 3%), and cells up to 832.3 um from a spare (bar 200 um). The farthest are clock-tree buffers. Off the clock tree, 10 hold delay cells next to the wrap register lie up to 218.9 um from a spare (doc/integration.rst, "Spare cells").
 - `make signoff` does not sign off `frome_tic_phase_bypass` or `ftic_phase_metal_eco`. Their rows in runs/signoff.csv are of release 2.3 (f0b2c9d). The bypass patch has been part of the RTL since release 2.4 and no longer applies, and the rehearsal's frozen list names spares of the release 2.2 partition.
 - The top closes with little room at global route. The drop counter path read from -0.399 to -0.517 ns there on two partition layouts, against the route stage's floor of -0.7 ns, and without the guide it read -1.518 ns. A change to the partition's layout or the top's placement can take it under the floor again.
 - The register port pair test (design review rows 25 and 26) runs on a copy of `ftic_regport` and `ftic_regfile` beside the design. It does not cover the reset wiring inside `frome_tic`, nor the split between the port's state, `reg_ack` and its read gate.
@@ -39,7 +39,6 @@ Open at ac7be75:
 - Density was not checked, since it needs the chip's fill, and no timing figure includes fill. No chip-level router has used the top's abstract for pin access.
 - The top's last ECO stage estimates each edit on the previous extraction. At release 2.5 its estimates read up to 0.08 ns off the next extraction, which the skew cap's margin of 0.15 ns and the 0.05 ns setup margin of the stage's edits cover. The stage sizes only repair buffers, since a general setup repair there read 0.4 ns better than the extraction that followed.
 - The kit's extra DRC decks were not run on the layouts of ac7be75.
-- The integration notes' clock table gives the arrivals of release 2.5 apart from its first three rows.
 
 The RTL in use is that of commit 0d9fc92 (doc/plan.rst, "RTL freeze"). The scripts, patch and sign-off configuration of the release 2.3 ECO (eco.mk, metal_eco.mk, eco/, flow/*/metal_eco_change.tcl, scripts/eco/, signoff/frome_tic.phase_bypass.toml, signoff/ftic_phase.metal_eco.toml, designs/frome_tic.phase_bypass.json) stay in the tree, outside the build and CI. They run at commit f0b2c9d.
 
@@ -69,7 +68,7 @@ Each figure names the run and commit that made it. runs/runs.rst has every run a
 | Modes | func, scan_shift, mbist, with full scan and clock gating | constrained and timed in all three, flat too; 4 scan chains per partition and 6 at the top | partition: `make signoff` sign-off record, e443f09; top: sign-off record, ac7be75; flat-timing, own checks on the databases of ac7be75 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 97.7% and 96.3% | partition: `make signoff` sign-off record, e443f09; top: sign-off record, ac7be75 |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 19 of 20 with its extra bench (28 of 30 and 18 of 20 at a release); top 27 of 30 and 20 of 20 (the survivors below) | partition: `make signoff` sign-off record, e443f09; top: sign-off record, ac7be75 |
-| Spare cells | about 2% of the standard-cell area (1.5 to 3%), every cell within 200 um of a spare flop and of each logic kind | partition 1.96%, 176.5 um at most; top 3.18%, clock-tree buffers up to 811.1 um from a spare (missed, see above) | check-spares, own checks on the databases of ac7be75 |
+| Spare cells | about 2% of the standard-cell area (1.5 to 3%), every cell within 200 um of a spare flop and of each logic kind | partition 1.96%, 176.5 um at most; top 3.18%, cells up to 832.3 um from a spare (missed, see above) | check-spares, own checks on the databases of ac7be75 |
 
 The open items that sign-off could judge stand in signoff/pending: the top's spare share and reach. The command `signoff` judges each level. The flat timing and clock figures come from the project's own script over both levels' final netlists and the flow's extracted parasitics, with every driver annotated. The flow and the flat check read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3), which is faster on the long paths at the slow corner. The top's worst path in the flow and the flat check, from `u_lms.gap[3]` to `u_arbiter.upd_addr[0]`, reads +0.095 ns there, and sign-off's worst setup at the top is +0.222 ns. The strict antenna check is the project's own, built from the kit's antenna deck at run time, because sign-off sees a partition only as its abstract.
 
